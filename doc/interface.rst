@@ -1,0 +1,562 @@
+Soldotna-MIS interface
+======================
+
+Soldotna-MIS accepts up to two last-level-cache misses a cycle, hashes each line
+address to a home socket, link and memory channel, and issues the request on one of
+four coherent links. Requests to one line are kept in acceptance order. A later
+request to a line that is still in flight is parked in the waiter store and is issued
+only once the earlier request has been issued and has received all of its snoop
+responses. The cache is told through the release channel when each request's ordering
+is complete.
+
+This note gives everything that can be seen at the ports and registers. The testbench
+and its reference model are written from it. The block's own parameter is
+``CT_ENTRIES``, the number of conflict-table entries (40).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Notes
+   * - ``clk``
+     - core clock, 1.25 ns
+     - every port except the register port
+   * - ``cfg_clk``
+     - register clock, 10 ns
+     - register port only, asynchronous to ``clk``
+   * - ``rst_n``
+     - synchronous, active low, sampled by ``clk``
+     - core domain: every unit, every register and counter
+   * - ``cfg_rst_n``
+     - synchronous, active low, sampled by ``cfg_clk``
+     - the ``cfg_clk`` side of the register port only
+
+Both resets are registered at the port before use, so a reset acts two cycles of its
+own clock after it is first sampled low. A reset must be held low for at least four
+cycles of its clock. Every output of the core domain is 0 while ``rst_n`` is low, from
+the third cycle on. In scan shift mode (``scan_en`` high) both clocks run at 10 ns.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - 1
+     - ``clk``
+     - a request is offered
+   * - ``req0_ready``, ``req1_ready``
+     - out
+     - 1
+     - ``clk``
+     - the request is accepted in a cycle in which valid and ready are both high
+   * - ``req0_data``, ``req1_data``
+     - in
+     - 112
+     - ``clk``
+     - request, format below
+   * - ``rel_valid``
+     - out
+     - 2
+     - ``clk``
+     - one bit a release slot
+   * - ``rel_data``
+     - out
+     - 24
+     - ``clk``
+     - slot 0 tag in bits 11:0, slot 1 tag in bits 23:12
+   * - ``lnkN_valid`` (N = 0 to 3)
+     - out
+     - 1
+     - ``clk``
+     - a flit is on link N in this cycle
+   * - ``lnkN_vc``
+     - out
+     - 2
+     - ``clk``
+     - virtual channel of the flit (0 to 2)
+   * - ``lnkN_data``
+     - out
+     - 112
+     - ``clk``
+     - flit, format below
+   * - ``crdN_return``
+     - in
+     - 3
+     - ``clk``
+     - bit v high returns one credit of VC v on link N
+   * - ``rspN_valid``
+     - in
+     - 1
+     - ``clk``
+     - a snoop response on channel N
+   * - ``rspN_data``
+     - in
+     - 32
+     - ``clk``
+     - response, format below
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
+     - in
+     - 
+     - ``cfg_clk``
+     - register access request
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - 
+     - ``cfg_clk``
+     - register access acknowledge and read data
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - 
+     - 
+     - scan enable and chain inputs; ``scan_en`` is 0 in functional mode
+   * - ``scan_out[15:0]``
+     - out
+     - 
+     - 
+     - chain outputs
+
+The link channels have no ready. A link partner accepts every flit for which it has
+returned a credit. The release channel has no ready either, because the cache accepts
+every release.
+
+Request format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:0
+     - line address
+   * - 57:46
+     - tag, returned on the release channel
+   * - 61:58
+     - opcode
+   * - 63:62
+     - virtual channel (0 to 2; 3 is issued as 2)
+   * - 66:64
+     - expected snoop-response count (0 to 7)
+   * - 111:67
+     - attributes (45 bits), passed through to the flit
+
+Flit format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:0
+     - line address
+   * - 49:46
+     - opcode
+   * - 52:50
+     - home socket (hash)
+   * - 55:53
+     - memory channel (hash)
+   * - 61:56
+     - conflict-table entry index (0 to ``CT_ENTRIES`` - 1)
+   * - 62
+     - entry generation
+   * - 63
+     - poison: the stored copy of this flit, or of the request it was built from, had an
+       uncorrectable error
+   * - 108:64
+     - attributes
+   * - 111:109
+     - expected snoop-response count
+
+``lnkN_vc`` carries the request's virtual channel. Every snoop response for the flit
+echoes its entry index and generation.
+
+Response format
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0
+     - entry index
+   * - 6
+     - generation
+   * - 31:7
+     - responder status, carried for the link partner's use and not read by this block
+
+Address hash
+------------
+
+Each hash output bit is the parity of the line address's bits 31:0 under its own mask
+register: ``link[j] = ^(address[31:0] & LINK_MASKj)``, and likewise for the three
+socket bits and the three channel bits. Address bits 45:32 take no part. A request is
+hashed with the masks in force in the cycle after its acceptance. A request accepted
+after the mask write's ``cfg_ack`` has risen uses the new masks. For a request accepted
+while the write is crossing, either set of masks is allowed.
+
+Normal operation
+----------------
+
+A request is accepted on a port when ``reqN_valid`` and ``reqN_ready`` are both high at
+a rising edge of ``clk``. Port 0's request is older than port 1's when both are
+accepted at one edge. Acceptance order is the order of all later decisions about one
+line.
+
+An accepted request looks up its line in the conflict table.
+
+- If no request to the line is in flight, the request takes a free entry, which holds
+  the line until its ordering completes. Its flit is written into the queue of the
+  link that the hash gives, in the region of its virtual channel.
+- If a request to the line is in flight, the request is parked in the waiter store
+  behind the line's earlier requests.
+
+A flit leaves its link when its virtual channel has a credit. The link takes one credit
+of that VC for each flit. Among the VCs that have a queued flit and a credit, the link
+picks round-robin, and each link can send one flit every cycle, from one VC alone too.
+Flits of one VC on one link leave in the order in which they were written.
+
+A request's ordering is complete when its flit has left and all of its expected snoop
+responses have arrived. A request with an expected count of 0 is complete once its
+flit has left. The request's tag is then sent on the release channel. If waiters are
+parked behind it, the oldest is issued on the same link, with the same home socket and
+memory channel as the line's first request, and with the waiter's own address, opcode,
+attributes, VC and count. Otherwise the entry is freed.
+
+Guarantees that the testbench checks:
+
+- Every accepted request gets exactly one flit and exactly one release, unless a fatal
+  error has been raised (see Errors).
+- Requests to one line get their flits and their releases in acceptance order.
+- A flit for a line leaves only after every earlier request to that line has been
+  released, so at most one request a line is issued and not yet complete.
+- A release is sent only for a request whose flit has left and whose expected
+  responses have all arrived.
+- A link never sends a flit of a VC for which it holds no credit.
+- Requests to different lines are independent, and their relative order on links and
+  on the release channel is free.
+
+When a single release goes out in a cycle, it uses slot 0. Two releases in one cycle
+come from two different lines, and their slot order is free.
+
+Entries and generations
+-----------------------
+
+Each entry has a generation bit, which toggles every time the entry is given to a new
+request, either by allocation or when a waiter takes it over. A snoop response
+matches an entry when its index is below ``CT_ENTRIES``, the entry is in flight, its
+flit has left, and the generation is equal. Each matching response lowers the entry's
+count by one. Up to four responses may match one entry in one cycle. The count never
+goes below zero. Every response that does not match, or that would take the count
+below zero, is dropped and counted in ``PROTOCOL_ERRORS``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both ports, same line, same edge, line idle
+     - Port 0 takes the entry and port 1 parks behind it.
+   * - Both ports, same line, line in flight
+     - Both park, port 0 first. One park is made a cycle, so port 1's request waits at
+       lookup for a cycle and keeps its place ahead of any later request to the line.
+   * - A request held at lookup (cap, store full, region full, park slot taken) and a
+       later request on the other port
+     - The held request stays older. A later request to the same line never passes
+       it. A later request to another line goes ahead.
+   * - Lookup in the cycle in which the line's entry completes
+     - The lookup waits one cycle and then parks behind the hand-off or, if there is no
+       waiter, takes a free entry. It is never lost.
+   * - Hand-off and park on one line in one cycle
+     - Both are made. The parked request is the newest waiter, and the waiter taken
+       over is the oldest, even when it is the only one.
+   * - Hand-off of a waiter whose park is still in the write buffer
+     - The waiter is issued with its own data.
+   * - Two or more responses to one entry in one cycle
+     - The count falls by the number of matches, never below zero (see above).
+   * - Response sampled at or before the edge at which the partner samples the
+       entry's flit
+     - Either matched or dropped and counted. The outcome is free, because no
+       partner can send it.
+   * - Several entries complete in one cycle
+     - Two releases a cycle. The others wait, in an order that is free.
+   * - Two intake flits and a hand-off for one link in one cycle
+     - All three are taken. A hand-off never waits for room, because its slot was
+       reserved before its waiter store read began.
+   * - Register write during traffic
+     - See the register table for when each write takes effect.
+
+Admission
+---------
+
+A request waits at lookup, with ``reqN_ready`` low once its port's buffer fills, while
+any of these holds:
+
+- it would park, and the line already has ``WAITER_CAP`` waiters;
+- it would park, and the waiter store has no free slot;
+- it would park, and the other port's older request parks in this cycle;
+- it would take an entry, and no entry is free;
+- it would take an entry, and its VC region on its link has no free slot after the
+  slots already reserved.
+
+A request that waits never blocks a later request to another line on the other port.
+The waiter store holds 256 parked requests. Each parked request is written once and
+read once through one port, so while both ports park, the burst intake is one request
+a cycle and the steady rate is one every two cycles.
+
+Link queues and credits
+-----------------------
+
+Each link queue holds 128 flits, split into three VC regions whose sizes come from the
+link's ``REGION`` register. After ``rst_n`` every credit pool is empty. Each
+``crdN_return`` bit adds a credit to its pool, up to the pool's limit in
+``CREDIT_LIMIT``. A return that would take the pool above its limit is dropped.
+Returns while ``rst_n`` is low are dropped. A lowered limit never takes back credits
+already held. The pool then falls with use until it is below the new limit.
+
+Latency
+-------
+
+Cycles are counted between the rising edge at which the block samples an event and
+the rising edge at which the link partner samples the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles, at most
+   * - Accepted request, queue empty, credit available, no other traffic, to its flit
+       on the link
+     - 6
+   * - Last snoop response of a request with waiters, to the oldest waiter's flit on
+       the link, no other traffic
+     - 7
+
+Errors
+------
+
+Stored entries carry (64,56) SEC-DED: each 128-bit word is two codewords of 56 data bits,
+one in each macro of a pair. Every read is checked.
+
+- A single-bit error in a codeword is corrected and counted in ``CORRECTED`` (one count
+  a codeword).
+- An uncorrectable error is fatal. The flit built from the word leaves with poison
+  set, nothing in the conflict table is updated from it, ``STATUS.fatal`` is set,
+  ``UNCORRECTABLE`` counts it, and both ``reqN_ready`` stay low until ``rst_n``. After
+  a fatal error the block keeps issuing and releasing other requests as far as their
+  state allows, but no flit or release is promised, except that a poisoned flit's
+  request gets no release.
+- Protocol errors are responses that match nothing or would take a count below zero.
+  They are dropped and counted in ``PROTOCOL_ERRORS``.
+
+``ECC_INJECT`` flips chosen bits of the next write into a store, so that tests can
+reach the decoders. For a link queue, only a flit that is written into the queue's
+memory is affected, never one that bypasses it.
+
+Register port
+-------------
+
+The register port uses a four-phase level handshake on ``cfg_clk``. The requester
+raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds
+them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is high. The
+requester then drops ``cfg_req``, and ``cfg_ack`` falls after it. A new access may
+start once ``cfg_ack`` is low. An access is acknowledged within 16 ``cfg_clk`` cycles
+while ``clk`` runs and ``rst_n`` is high.
+
+Registers are 32 bits at byte addresses that are multiples of 4. ``cfg_addr[1:0]`` is
+ignored. An address not in the map reads 0 and ignores writes. Unused bits read 0.
+All registers and counters are in the core domain and return to their defaults on
+``rst_n``. Counters count up, hold at all ones, and are cleared by a write of any
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Default
+     - Fields and effect
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``CT_ENTRIES``
+     - 7:0 ``CT_ENTRIES``
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - 0 intake enable. While 0, both ``reqN_ready`` are low. Requests already
+       accepted carry on.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - 0 fatal (sticky until ``rst_n``), 1 drain in progress, 2 intake open (both
+       ports may accept)
+   * - 0x010, 0x014
+     - ``LINK_MASK0``, ``LINK_MASK1``
+     - RW
+     - 0x55555555, 0xAAAAAAAA
+     - hash masks, see Address hash
+   * - 0x018 to 0x020
+     - ``SOCKET_MASK0`` to ``SOCKET_MASK2``
+     - RW
+     - 0x49249249, 0x92492492, 0x24924924
+     - hash masks
+   * - 0x024 to 0x02C
+     - ``CHANNEL_MASK0`` to ``CHANNEL_MASK2``
+     - RW
+     - 0x00FF00FF, 0x0F0F0F0F, 0x33333333
+     - hash masks
+   * - 0x030
+     - ``WAITER_CAP``
+     - RW
+     - 32
+     - 8:0 waiters a line may have (0 to 256). A change applies to the next park.
+   * - 0x040 to 0x04C
+     - ``CREDIT_LIMIT0`` to ``CREDIT_LIMIT3``
+     - RW
+     - 0x00202020
+     - 7:0 VC0, 15:8 VC1, 23:16 VC2 pool limits of link N. A change applies to the
+       next return.
+   * - 0x050 to 0x05C
+     - ``REGION0`` to ``REGION3``
+     - RW
+     - 0x00203030
+     - 7:0 VC0, 15:8 VC1, 23:16 VC2 region sizes of link N (48, 48, 32). A write is
+       ignored unless every size is at least 1 and they add up to at most 128. The
+       read value is the last accepted write. It takes effect in the first cycle in
+       which the link's queue holds no flit and no slot is reserved.
+   * - 0x060
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - 0 armed, 1 target (0 waiter store, 1 link queue), 3:2 link, 10:4 first bit,
+       17:11 second bit, 18 flip the second bit too. Bit numbers count in the stored
+       128-bit word: 63:0 is the low macro's codeword, 127:64 the high one's. Bit 0
+       clears itself once the write has been made.
+   * - 0x080
+     - ``ACCEPTED``
+     - counter
+     - 0
+     - requests accepted
+   * - 0x084
+     - ``RELEASED``
+     - counter
+     - 0
+     - releases sent
+   * - 0x088
+     - ``PARKED``
+     - counter
+     - 0
+     - requests parked in the waiter store
+   * - 0x08C
+     - ``CORRECTED``
+     - counter
+     - 0
+     - codewords corrected, both stores
+   * - 0x090
+     - ``UNCORRECTABLE``
+     - counter
+     - 0
+     - uncorrectable words, both stores
+   * - 0x094
+     - ``PROTOCOL_ERRORS``
+     - counter
+     - 0
+     - responses dropped as errors
+   * - 0x098 to 0x0A4
+     - ``ISSUED0`` to ``ISSUED3``
+     - counter
+     - 0
+     - flits sent on link N
+   * - 0x0B0
+     - ``OCCUPANCY``
+     - RO
+     - 0
+     - 5:0 entries in flight, 24:16 requests in the waiter store
+
+Resets
+------
+
+``rst_n`` alone
+   Every core unit, register and counter returns to its default, and the ``cfg_clk``
+   side keeps running. While ``rst_n`` is low no request is accepted, no register
+   access is acknowledged, and credit returns and responses are dropped. After
+   ``rst_n`` rises, a drain of 128 cycles follows, in which ``reqN_ready`` stays low and
+   every response is dropped without being counted, so a response sent before the
+   reset can never match a new entry. Register accesses are served during the drain,
+   and credit returns are taken. The first request can be accepted no later than 136
+   cycles after the first edge at which ``rst_n`` is sampled high. A register access
+   that was waiting during the reset is served after it.
+
+``cfg_rst_n`` alone
+   The ``cfg_clk`` side returns to idle and ``cfg_ack`` is low. The core side keeps
+   running. An access that the core side had already started completes there (a write
+   takes effect once), and the handshake returns to idle without a second access. An
+   access that starts in the first cycle after ``cfg_rst_n`` rises is served, and its
+   acknowledge can come late while the interrupted access finishes.
+
+Link partner model of the sustained workload
+--------------------------------------------
+
+The workload and latency runs use this partner on every link.
+
+- At the end of the drain after ``rst_n``, it returns its buffer of 32 credits a VC, one
+  credit a VC a cycle.
+- It returns each flit's credit 4 cycles after the flit.
+- A quarter of the requests expect snoop responses, with a count of 1 to 3. Their
+  responses arrive on the response channels between 4 and 16 cycles after the flit,
+  the last one no later than 16 cycles after it. The others expect none.
+- The longest response time of any partner, which sets the drain, is 100 cycles.
+
+The workload run prints the figures below. Windows are counted from the first
+acceptance in the window to the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Window
+     - Target
+   * - ``FIGURE intake_per_cycle X``
+     - both ports offer every cycle, distinct lines, links taken in turn
+     - 2.0
+   * - ``FIGURE random_intake_per_cycle X``
+     - as above with links at random
+     - recorded
+   * - ``FIGURE park_intake_per_cycle X``
+     - both ports offer requests that park, fewer than the store's free slots, over
+       enough hot lines that no cap is reached, hot responses held until the burst ends
+     - 1.0
+   * - ``FIGURE steady_park_intake_per_cycle X``
+     - both ports parking for several times the store's size
+     - recorded, 0.5 expected
+
+The latency run prints ``FIGURE release_loop_cycles N`` and ``FIGURE
+empty_issue_cycles N``, the worst over uncontended probes, with targets 7 and 6.
+
+Scan
+----
+
+In shift mode (``scan_en`` high) every flop but the first stage of each synchronizer
+shifts, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Clock gates are forced open
+by ``scan_en`` and the memories are disabled while it is high. After a return to
+functional mode, the block must be reset with ``rst_n`` and ``cfg_rst_n``.
