@@ -313,7 +313,9 @@ any of these holds:
 - it would park, and the other port's older request parks in this cycle;
 - it would take an entry, and no entry is free;
 - it would take an entry, and its VC region on its link has no free slot after the
-  slots already reserved.
+  slots already reserved;
+- it would take an entry, and its link's staging buffer could not take a full cycle of
+  arrivals (two intake flits and a hand-off) after this cycle's drain.
 
 A request that waits never blocks a later request to another line on the other port.
 The waiter store holds 256 parked requests. Each parked request is written once and
@@ -498,8 +500,12 @@ Resets
 
 ``rst_n`` alone
    Every core unit, register and counter returns to its default, and the ``cfg_clk``
-   side keeps running. While ``rst_n`` is low no request is accepted, no register
-   access is acknowledged, and credit returns and responses are dropped. After
+   side keeps running. While ``rst_n`` is low no request is accepted, the core side
+   makes no register access, and credit returns and responses are dropped. An access
+   that the core side made just before ``rst_n`` fell can still be acknowledged up to
+   four ``cfg_clk`` cycles into the reset, because the acknowledge is already crossing.
+   An access whose acknowledge had not started crossing is made after the reset, so a
+   write then takes effect on the reset defaults. After
    ``rst_n`` rises, a drain of 128 cycles follows, in which ``reqN_ready`` stays low and
    every response is dropped without being counted, so a response sent before the
    reset can never match a new entry. Register accesses are served during the drain,

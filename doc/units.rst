@@ -108,7 +108,8 @@ the intake path and the release loop of the plan.
      - registered. Region size less every flit staged, queued, in the read pipeline
        or reserved, counting everything taken up to the previous cycle. In one cycle
        the conflict table takes at most ``vc_free[v]`` slots of VC v, reservations
-       first.
+       first. Every ``vc_free`` of a link is 0 while its staging buffer could not
+       take a full cycle of arrivals after its own drain.
    * - ``crd_return[2:0]``
      - in
      - the ``crdN_return`` port, registered inside
