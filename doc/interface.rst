@@ -239,7 +239,8 @@ attributes, VC and count. Otherwise the entry is freed.
 Guarantees that the testbench checks:
 
 - Every accepted request gets exactly one flit and exactly one release, unless a fatal
-  error has been raised (see Errors).
+  error has been raised (see Errors) or ``rst_n`` has been asserted since it was
+  accepted. A core reset discards every accepted request without a release.
 - Requests to one line get their flits and their releases in acceptance order.
 - A flit for a line leaves only after every earlier request to that line has been
   released, so at most one request a line is issued and not yet complete.
@@ -280,9 +281,10 @@ Where requests meet
        later request on the other port
      - The held request stays older. A later request to the same line never passes
        it. A later request to another line goes ahead.
-   * - Lookup in the cycle in which the line's entry completes
-     - The lookup waits one cycle and then parks behind the hand-off or, if there is no
-       waiter, takes a free entry. It is never lost.
+   * - Lookup while the line's entry is complete and has no waiter (its release may
+       still be waiting for a slot)
+     - The lookup waits until the entry is freed and then takes a free entry. It is
+       never lost. If the complete entry has waiters, the lookup parks as usual.
    * - Hand-off and park on one line in one cycle
      - Both are made. The parked request is the newest waiter, and the waiter taken
        over is the oldest, even when it is the only one.
@@ -297,8 +299,12 @@ Where requests meet
    * - Several entries complete in one cycle
      - Two releases a cycle. The others wait, in an order that is free.
    * - Two intake flits and a hand-off for one link in one cycle
-     - All three are taken. A hand-off never waits for room, because its slot was
+     - All three are taken while the link's staging buffer has room, else the intake
+       requests wait at lookup. A hand-off never waits for room, because its slot was
        reserved before its waiter store read began.
+   * - Two entries with waiters complete in one cycle
+     - One hand-off read is made a cycle, so the other entry's release and hand-off
+       wait a cycle. Their order is free.
    * - Register write during traffic
      - See the register table for when each write takes effect.
 
@@ -308,7 +314,11 @@ Admission
 A request waits at lookup, with ``reqN_ready`` low once its port's buffer fills, while
 any of these holds:
 
-- it would park, and the line already has ``WAITER_CAP`` waiters;
+- an older request to the same line waits in the other lookup register;
+- the line's entry is complete and has no waiter;
+- it would park, and the line already has ``WAITER_CAP`` waiters (the count at the
+  start of the cycle);
+- it would park, and the waiter store's two-entry write buffer is full;
 - it would park, and the waiter store has no free slot;
 - it would park, and the other port's older request parks in this cycle;
 - it would take an entry, and no entry is free;
@@ -507,9 +517,11 @@ Resets
    An access whose acknowledge had not started crossing is made after the reset, so a
    write then takes effect on the reset defaults. After
    ``rst_n`` rises, a drain of 128 cycles follows, in which ``reqN_ready`` stays low and
-   every response is dropped without being counted, so a response sent before the
-   reset can never match a new entry. Register accesses are served during the drain,
-   and credit returns are taken. The first request can be accepted no later than 136
+   every response and credit return is dropped without being counted, so a response
+   or credit sent before the reset can never match a new entry or overrun a partner.
+   Register accesses are served during the drain. A link partner must return its
+   whole buffer, one credit a VC a cycle, once the drain has ended (``STATUS.drain``
+   clear). The first request can be accepted no later than 136
    cycles after the first edge at which ``rst_n`` is sampled high. A register access
    that was waiting during the reset is served after it.
 
@@ -531,7 +543,8 @@ The workload and latency runs use this partner on every link.
 - A quarter of the requests expect snoop responses, with a count of 1 to 3. Their
   responses arrive on the response channels between 4 and 16 cycles after the flit,
   the last one no later than 16 cycles after it. The others expect none.
-- The longest response time of any partner, which sets the drain, is 100 cycles.
+- The longest time in which any partner answers a flit, with a response or a credit,
+  is 100 cycles. It sets the drain.
 
 The workload run prints the figures below. Windows are counted from the first
 acceptance in the window to the last.

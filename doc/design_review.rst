@@ -1,0 +1,176 @@
+Soldotna-MIS design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements
+and the plan. They worked concrete cases through it and reported the faults they
+could show, each with its failing case. Rows R1 to R15 are their findings, and rows
+M1 to M4 are faults that the protocol models found later in the same plan. Runs are
+the testbench's, named as the bench selects them, and model cases are in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Entry E (line A, one response left, no waiters) completes in the cycle in which
+       a lookup for A hits it. E is freed under the new waiter, which is never issued
+       or released. A pop and a push on a one-waiter list leave the head on a stale
+       pointer, and a hand-off read of a slot whose park write was deferred issues
+       the slot's previous occupant.
+     - high
+     - A lookup that hits a completed entry with no waiter waits until it is freed.
+       A pop and a push on a one-waiter list set the head to the pushed slot. Park
+       data waits in a two-entry write buffer, and a hand-off read of a buffered slot
+       takes its data from there.
+     - pipeline model, ``order``, ``model_one_waiter_pop_push``,
+       ``model_buffered_handoff``
+   * - R2
+     - Both ports offer hot line H every cycle and one park is made a cycle. The
+       port 1 request held at lookup loses to a newer port 0 request each cycle under
+       "port 0 first", so port 1 starves and H is released out of order.
+     - high
+     - Acceptance order with an age bit in each lookup register. A request never
+       passes an older request to its line held in the other register.
+     - pipeline model, ``order``, ``model_held_lane_age``
+   * - R3
+     - One link-queue write a cycle against two intake requests and a hand-off to
+       one link gives 1.75 to 1.97 requests a cycle, short of 2.0.
+     - medium
+     - A staging buffer of four flits a link, sized by a queue model. The 2.0
+       figure is measured with links taken in turn, and the random-link rate is
+       recorded beside it.
+     - queue model in the plan, ``workload`` (``intake_per_cycle``,
+       ``random_intake_per_cycle``)
+   * - R4
+     - Six VC0 flits queued on one link with credits. With per-VC head registers
+       refilled after each grant, one VC issues a flit every 3 cycles and intake
+       falls to about 1.33.
+     - high
+     - Arbitrate and take the credit before the memory read, so that the read
+       pipeline carries granted flits only, one a cycle.
+     - ``credits`` (one VC alone)
+   * - R5
+     - A VC region is full when a hand-off for that VC reaches staging. The waiter
+       overwrites a queued flit, or stalls while intake takes every slot that frees.
+     - medium
+     - Each waiter's VC is kept beside its next pointer, and a region slot is
+       reserved before the waiter read starts, ahead of intake.
+     - ``credits`` (region full when a hand-off arrives)
+   * - R6
+     - Every parked request is written and read once through one single-port pair,
+       so the steady rate while both ports park is 0.5 a cycle, and one hot line
+       reaches the cap long before the store fills.
+     - medium
+     - "One a cycle while both park" is a burst rate, measured over enough hot lines
+       to stay under the cap. The steady rate of 0.5 is stated and recorded.
+     - ``workload`` (``park_intake_per_cycle``, ``steady_park_intake_per_cycle``)
+   * - R7
+     - A double-bit error in a queue word corrupts the entry index, so another entry
+       is marked issued and released early and the real one leaks. In a waiter word
+       a wrong tag is released or a wrong count completes early or never.
+     - high
+     - An uncorrectable error stops the block safely. The flit leaves poisoned,
+       nothing in the conflict table is updated from it, a sticky fatal bit is set
+       and intake stays closed until ``rst_n``.
+     - ``ecc`` (uncorrectable words)
+   * - R8
+     - Two responses for entry E (one left) arrive in one cycle. The 3-bit count
+       wraps from 1 to 7, E never completes, and the line stops at the cap.
+     - high
+     - The count never goes below zero, and the excess is counted as a protocol
+       error and dropped.
+     - ``errors`` (duplicates in one cycle)
+   * - R9
+     - A 4-cycle ``rst_n`` alone with 8 VC0 flits outstanding at a limit of 8.
+       Returns during the reset are lost and the pool resets full, so the block
+       overruns the partner. A response from before the reset matches entry 0
+       generation 0 again and completes a new request early.
+     - high
+     - Pools reset empty. After ``rst_n`` intake stays closed and responses are
+       dropped for a drain of 128 cycles, which outlasts the partners' longest
+       response time.
+     - message model, ``core_reset``, ``model_stale_response``
+   * - R10
+     - A released waiter written through a non-empty queue keeps the request form's
+       check bits, although the flit's fields differ, so half of such words are
+       miscorrected.
+     - medium
+     - The flit is encoded at link staging for every queue write, from intake and
+       hand-offs alike.
+     - ``ecc`` (hand-offs through a busy queue)
+   * - R11
+     - The north-centre waiter region holds 1,404 um2 of macros and about
+       1,310 um2 of logic in 2,475 um2, over 100% before halos, while the west
+       strip is about 11% full.
+     - high
+     - Regions drawn from unit areas and redrawn from the first placement.
+     - first placement's region utilization, recorded in runs
+   * - R12
+     - Blockages of each reserved wire plus its spacing on both sides meet the free
+       tracks' wire edges with no gap, so no M7 strap, pin or signal fits.
+     - high
+     - Block exactly each reserved wire's footprint (x within 0.016 um), so minimum
+       spacing lands on the free tracks.
+     - CI floorplan check, first routing with M7 in use, sign-off GDS check of the
+       reserved tracks
+   * - R13
+     - The feed pitch came from an M8 strap pitch that the product does not have.
+       M7 straps can only be 0.032 um wide, so a feed midway between M6 straps loses
+       about 10 mV of the 18.9 mV budget.
+     - medium
+     - Feeds over M6 crossings at a pitch derived from the budget at SS with
+       minimum-width M7 straps (10.752 um both ways).
+     - sign-off IR check with the chosen feed points
+   * - R14
+     - At 40 entries the mean residency must stay under 20 cycles. With half the
+       requests snooped and responses 32 cycles after issue, intake is at most
+       1.67, and four response channels limit the mean expected count to two.
+     - medium
+     - The partner model is stated within both bounds, and ``CT_ENTRIES`` is chosen
+       against them as well as the cell count.
+     - ``workload`` under the stated partner model
+   * - R15
+     - The south edge was counted as 124 pins, and the port table gives 120.
+     - low
+     - Corrected.
+     - pin order file and CI pin check
+   * - M1
+     - Three entries complete in one cycle against two release slots, so one
+       release waits. A lookup on that line in the next cycle parks on the entry,
+       which is freed in the same cycle, and the new request is lost.
+     - high
+     - The lookup waits for as long as its entry is complete and has no waiter,
+       not only in the cycle in which the count reaches zero.
+     - pipeline model, ``model_pending_release_lookup``
+   * - M2
+     - Hand-off reads on consecutive cycles keep the waiter store port busy. A slot
+       that one hand-off empties is parked into again while its old write is still
+       buffered, and a hand-off read of it takes the old write.
+     - high
+     - A hand-off read takes the newest buffered write of its slot.
+     - pipeline model, ``model_slot_reuse_buffer``
+   * - M3
+     - Two hand-off reads on consecutive cycles and a park in each of three cycles
+       overrun the two-entry park write buffer.
+     - high
+     - A park waits at lookup while both buffer entries are full.
+     - pipeline model, ``model_park_buffer_full``
+   * - M4
+     - A flit leaves just before ``rst_n``. Its credit returns during the drain and
+       is taken, and the partner then returns its whole buffer at the end of the
+       drain, so the block holds one credit more than the partner has buffers.
+     - high
+     - Credit returns are dropped during the drain as well as during the reset.
+     - message model, ``model_drain_credits``
+
+Not reached by the review: changes of credit limits, region sizes, hash masks and
+caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change
+from shift to functional mode for clock gates and memory outputs. The interface note
+now states their rules. The first four are covered by ``credits`` and ``regport``, and
+``cfg_reset`` covers the fifth. The mode change has no run yet.
