@@ -34,3 +34,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by location after placement"
+
+# REDUCED STACK
+
+[platform]
+lef = [
+  "build/kit/asap7_tech_m7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+]
