@@ -1,0 +1,197 @@
+source [file join [file dirname [info script]] settings.tcl]
+set step $::env(PLACE_STEP)
+if {$step eq "global"} {
+  open_stage 4_scan
+} else {
+  open_stage 6_stitch
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+if {$step eq "global"} {
+  global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $cell_padding -pad_right $cell_padding
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+  save_stage 5_global
+  exit
+}
+
+# GROUP MEMBERS FOR NEW CELLS
+# Buffers and resized cells that repair adds join no placement group, so the
+# legalizer would push them out of a region whose nets they serve. A new cell
+# whose nets all stay within one group joins it.
+proc join_groups {} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set groups {{}}
+        break
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst} {
+          set group [$other_inst getGroup]
+          lappend groups [expr {$group eq "NULL" ? "" : $group}]
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+      [lindex $groups 0] addInst $inst
+      incr joined
+    }
+  }
+  puts "group members added: $joined"
+}
+
+# DETAILED PLACEMENT
+estimate_parasitics -placement
+repair_design -case_ports
+join_groups
+detailed_placement
+improve_placement
+
+# TIMING REPAIR
+# Setup only: hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+join_groups
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# TIMING AT PLACEMENT
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+
+# REGION UTILIZATION
+# Standard cells over the free rows of each region, macros and halos left out.
+proc region_utilization {name left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [list [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  set free 0.0
+  foreach row [$block getRows] {
+    set area [overlap_area [$row getBBox] $box]
+    set free [expr {$free + $area}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set used [expr {$used + [overlap_area [$inst getBBox] $box]}]
+  }
+  set share [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]
+  puts [format "region %-16s %7.0f um2 of rows  %5.1f %%" $name [expr {$free / $dbu / $dbu}] $share]
+}
+
+proc overlap_area {rect box} {
+  lassign $box left bottom right top
+  set width [expr {min([$rect xMax], $right) - max([$rect xMin], $left)}]
+  set height [expr {min([$rect yMax], $top) - max([$rect yMin], $bottom)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {double($width) * $height}]
+}
+
+region_utilization west_strip 0 0 $west_strip_right $die_height
+region_utilization south_strip $west_strip_right 0 $link_region_left $south_strip_top
+region_utilization conflict_table {*}$table_region
+region_utilization waiter $west_strip_right [lindex $table_region 3] $link_region_left $die_height
+for {set link 0} {$link < $link_count} {incr link} {
+  lassign [link_band $link] bottom top
+  region_utilization link$link $link_region_left $bottom $die_width $top
+}
+
+# DENSITY MAP
+# One character for each 10 um square, north at the top: the tenth digit of
+# the cell density, or # for a square that holds no rows.
+set bin 10.0
+set columns [expr {int(ceil($die_width / $bin))}]
+set rows [expr {int(ceil($die_height / $bin))}]
+set free [dict create]
+set used [dict create]
+foreach row [$block getRows] {
+  set rect [$row getBBox]
+  for {set column [expr {int([$rect xMin] / $dbu / $bin)}]} {$column <= int([$rect xMax] / $dbu / $bin) && $column < $columns} {incr column} {
+    set grid_row [expr {int([$rect yMin] / $dbu / $bin)}]
+    set box [list [expr {round($column * $bin * $dbu)}] [expr {round($grid_row * $bin * $dbu)}] \
+      [expr {round(($column + 1) * $bin * $dbu)}] [expr {round(($grid_row + 1) * $bin * $dbu)}]]
+    dict incr free "$column $grid_row" [expr {int([overlap_area $rect $box])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set rect [$inst getBBox]
+  set column [expr {int(([$rect xMin] + [$rect xMax]) / 2 / $dbu / $bin)}]
+  set grid_row [expr {int(([$rect yMin] + [$rect yMax]) / 2 / $dbu / $bin)}]
+  dict incr used "$column $grid_row" [expr {int(([$rect xMax] - [$rect xMin]) * double([$rect yMax] - [$rect yMin]))}]
+}
+puts "density map, 10 um squares"
+for {set grid_row [expr {$rows - 1}]} {$grid_row >= 0} {incr grid_row -1} {
+  set line ""
+  for {set column 0} {$column < $columns} {incr column} {
+    set key "$column $grid_row"
+    if {![dict exists $free $key] || [dict get $free $key] < 1} {
+      append line "#"
+      continue
+    }
+    set density [expr {[dict exists $used $key] ? double([dict get $used $key]) / [dict get $free $key] : 0.0}]
+    append line [expr {min(9, int($density * 10))}]
+  }
+  puts "  $line"
+}
+
+# STATIC IR ESTIMATE
+# Cell power from the library at its default activity, each macro at its
+# budget, fed only at the feed points. Sign-off judges the real drop.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[info exists macro_power($master)]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power($master)
+  }
+}
+report_power
+set feeds [open $build_dir/feed_points.csv]
+gets $feeds
+foreach net_name {VDD VSS} {
+  set source_file($net_name) [open $build_dir/feed_$net_name.src w]
+}
+while {[gets $feeds line] >= 0} {
+  lassign [split $line ,] net_name layer_name x y
+  set volts [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
+  puts $source_file($net_name) "$x, $y, $feed_size, $volts"
+}
+close $feeds
+foreach net_name {VDD VSS} {
+  close $source_file($net_name)
+  analyze_power_grid -net $net_name -vsrc $build_dir/feed_$net_name.src
+}
+
+report_design_area
+save_stage 7_detail
