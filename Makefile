@@ -66,6 +66,7 @@ $(SDC_FILE): $(SDC_FILES)
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+include scripts/scan.mk
 
 # CONTINUOUS INTEGRATION
 

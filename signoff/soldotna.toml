@@ -43,3 +43,25 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
 ]
+
+# CLOCK-DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.u_handshake.request_level"]
+reason = "register request level from the cfg_clk side into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.acknowledge_level"]
+reason = "acknowledge level from the core clock back to the cfg_clk side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg.u_handshake.held_write", "u_reg.u_handshake.held_word", "u_reg.u_handshake.held_wdata"]
+reason = "request fields held stable from before the request level rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg.read_data"]
+reason = "read data held stable from before the acknowledge level rises until the next access"

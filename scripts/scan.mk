@@ -1,0 +1,35 @@
+# SCAN SHIFT SIMULATION
+# The placed netlist by default, or any stitched netlist as SCAN_NETLIST. The
+# chain list is the one that the stitching step wrote.
+
+SCAN_DIR := build/scan
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
+ifeq ($(origin SCAN_NETLIST),undefined)
+SCAN_NETLIST = $(PNR_DIR)/7_detail.v
+SCAN_LAYOUT = $(PNR_DIR)/7_detail.odb
+endif
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) \
+	--liberty "$(filter-out $(MACRO_LIBS),$(LIB_FILES))" --macro-liberty "$(MACRO_LIBS)"
+
+# One flop of chain 3 is bypassed and one flop of chain 11 captures its
+# functional input, so exactly those two chains must fail.
+SCAN_CASE_CHAINS := 3 11
+SCAN_CASE_BREAKS := --skip-flop 3 --hold-flop 11
+
+.PHONY: scan-shift scan-shift-case
+
+scan-shift: $(SCAN_LAYOUT)
+	@mkdir -p $(SCAN_DIR)
+	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/netlist > $(SCAN_DIR)/shift.txt 2>&1; \
+		status=$$?; cat $(SCAN_DIR)/shift.txt; exit $$status
+
+scan-shift-case: $(SCAN_LAYOUT)
+	@mkdir -p $(SCAN_DIR)
+	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/case $(SCAN_CASE_BREAKS) \
+		> $(SCAN_DIR)/case.txt 2>&1; \
+		status=$$?; cat $(SCAN_DIR)/case.txt; \
+		if [ $$status -eq 0 ]; then echo "scan shift passed a broken copy" >&2; exit 1; fi; \
+		if [ "$$(tail -n 1 $(SCAN_DIR)/case.txt)" != "scan shift: FAIL on chains $(SCAN_CASE_CHAINS)" ]; then \
+			echo "scan shift did not fail on exactly chains $(SCAN_CASE_CHAINS)" >&2; exit 1; fi
+	@echo "scan shift failed the broken copy on chains $(SCAN_CASE_CHAINS), as it must"
