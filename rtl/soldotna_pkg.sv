@@ -40,4 +40,17 @@ package soldotna_pkg;
   localparam int RSP_INDEX_LO = 0;
   localparam int RSP_GEN = 6;
 
+  // CORE PIPELINE
+  localparam int LANES = 2;
+  localparam int LINK_BITS = 2;
+  localparam int VC_BITS = 2;
+  localparam int SOCKET_BITS = 3;
+  localparam int CHANNEL_BITS = 3;
+  localparam int OPCODE_BITS = 4;
+  localparam int COUNT_BITS = 3;
+  localparam int CHECK_BITS = 8;
+  localparam int SLOT_BITS = 8;
+  localparam int WAITER_COUNT_BITS = 9;
+  localparam int RESPONSE_CHANNELS = 4;
+
 endpackage
