@@ -169,6 +169,17 @@ the testbench's, named as the bench selects them, and model cases are in
      - Credit returns are dropped during the drain as well as during the reset.
      - message model, ``model_drain_credits``
 
+   * - F1
+     - Port 0's lookup register is held by the cap on line X, and request B to line W
+       waits behind it in port 0's buffer. Port 1 accepts C to line W, younger than
+       B. C's lookup compares only with the other lookup register (line X) and takes
+       line W ahead of B.
+     - high
+     - Each request carries the count of the other port's older requests that have
+       not made their lookup (two bits, in place of the age bit), and waits while
+       any of them, in the lookup register or the port buffer, has its line.
+     - ``order`` and ``random`` bench runs (hot line with the cap reached)
+
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change
 from shift to functional mode for clock gates and memory outputs. The interface note

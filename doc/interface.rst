@@ -11,7 +11,7 @@ is complete.
 
 This note gives everything that can be seen at the ports and registers. The testbench
 and its reference model are written from it. The block's own parameter is
-``CT_ENTRIES``, the number of conflict-table entries (40).
+``CT_ENTRIES``, the number of conflict-table entries (32).
 
 Clocks and resets
 -----------------
@@ -204,7 +204,7 @@ Address hash
 Each hash output bit is the parity of the line address's bits 31:0 under its own mask
 register: ``link[j] = ^(address[31:0] & LINK_MASKj)``, and likewise for the three
 socket bits and the three channel bits. Address bits 45:32 take no part. A request is
-hashed with the masks in force in the cycle after its acceptance. A request accepted
+hashed with the masks in force in the cycle of its acceptance. A request accepted
 after the mask write's ``cfg_ack`` has risen uses the new masks. For a request accepted
 while the write is crossing, either set of masks is allowed.
 
@@ -314,7 +314,8 @@ Admission
 A request waits at lookup, with ``reqN_ready`` low once its port's buffer fills, while
 any of these holds:
 
-- an older request to the same line waits in the other lookup register;
+- an older request to the same line, accepted on the other port, has not yet made
+  its lookup (it may still be in that port's buffer or lookup register);
 - the line's entry is complete and has no waiter;
 - it would park, and the line already has ``WAITER_CAP`` waiters (the count at the
   start of the cycle);
@@ -355,7 +356,7 @@ the rising edge at which the link partner samples the result.
      - Cycles, at most
    * - Accepted request, queue empty, credit available, no other traffic, to its flit
        on the link
-     - 6
+     - 6 (the RTL takes 5)
    * - Last snoop response of a request with waiters, to the oldest waiter's flit on
        the link, no other traffic
      - 7

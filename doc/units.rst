@@ -21,7 +21,7 @@ Hierarchy
    * - ``u_in0``, ``u_in1``
      - ``req_intake``
      - port register (skid buffer), ``addr_hash``, SEC-DED encode of the request
-       form, lookup register with its age bit
+       form, lookup register with its count of older requests on the other port
    * - ``u_ct``
      - ``conflict_table``
      - ``CT_ENTRIES`` entries, two lookups and two allocations a cycle, four response
@@ -93,8 +93,8 @@ the intake path and the release loop of the plan.
      - Meaning
    * - ``in_valid[1:0]``, ``in_vc[1:0][1:0]``, ``in_flit[1:0][111:0]``
      - in
-     - intake flits allocated by the conflict table in the lookup cycle (cycle 2),
-       combinational from it. Lane 0 is the older. Staged at the edge that ends the
+     - intake flits allocated by the conflict table in the lookup cycle (the cycle
+       after edge 1), combinational from it. Lane 0 is the older. Staged at the edge that ends the
        cycle. Poison is 0.
    * - ``reserve_valid``, ``reserve_vc[1:0]``
      - in

@@ -1,6 +1,6 @@
 // Memory-interleave request scheduler for one home-agent cluster.
 module soldotna #(
-  parameter int CT_ENTRIES = 40
+  parameter int CT_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
@@ -346,7 +346,9 @@ module soldotna #(
   logic [LINKS-1:0][1:0]   link_vc;
   logic [LINKS-1:0][111:0] link_data;
 
-  assign credit_return = {crd3_return, crd2_return, crd1_return, crd0_return};
+  // Returns during the drain are dropped, because the partner returns its whole
+  // buffer once the drain ends and a pool must not count a credit twice.
+  assign credit_return = draining ? '0 : {crd3_return, crd2_return, crd1_return, crd0_return};
 
   for (genvar link = 0; link < LINKS; link++) begin : g_inject
     assign link_inject_arm[link] = inject_arm & inject_target & (inject_link == 2'(link));
