@@ -16,8 +16,8 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set die_grid_x 1.728                  ;# three M7 tracks, 32 sites
-set die_columns 80
-set die_rows 819
+set die_columns 78
+set die_rows 799
 set die_width [expr {$die_columns * $die_grid_x}]
 set die_height [expr {$die_rows * $row_height}]
 set core_margin 1.08
