@@ -64,6 +64,7 @@ $(SDC_FILE): $(SDC_FILES)
 # LAYOUT, MODELS AND BENCH
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/model.mk
 -include tb/bench.mk
 include scripts/scan.mk
@@ -124,3 +125,9 @@ endif
 ifeq ($(wildcard tb/bench.mk),)
 $(eval $(call missing_include,bench,tb/bench.mk))
 endif
+
+# SIGN-OFF FEED POINTS
+
+.PHONY: power-sources
+power-sources: $(PNR_DIR)/7_detail.odb
+	python3 scripts/power_sources.py $(PNR_DIR)/feed_points.csv signoff/soldotna.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/soldotna.limits.toml"
+include = ["signoff/soldotna.limits.toml", "signoff/soldotna.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -65,3 +65,10 @@ reason = "request fields held stable from before the request level rises until t
 scheme = "qualified"
 from = ["u_reg.read_data"]
 reason = "read data held stable from before the acknowledge level rises until the next access"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["rsp0_data", "rsp1_data", "rsp2_data", "rsp3_data"]
+reason = "bits 31:7 of a snoop response carry the responder's status, which the block passes to no one and does not read"
