@@ -10,7 +10,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 .DEFAULT_GOAL := all
 .PHONY: all kit synth ci
 
-all: kit synth
+all: kit synth gds views
 
 # REDUCED STACK
 
@@ -98,7 +98,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench --out $(CI_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-place: $(CI_PLACE_TARGET)
 
@@ -131,3 +131,18 @@ endif
 .PHONY: power-sources
 power-sources: $(PNR_DIR)/7_detail.odb
 	python3 scripts/power_sources.py $(PNR_DIR)/feed_points.csv signoff/soldotna.power.toml
+
+# WHOLE SIGN-OFF
+# The layout to GDS and views, the sign-off command, then the project's own
+# checks. Each runs even when an earlier one fails.
+
+SIGNOFF_CHECKS := check-floorplan check-gds check-vt scan-shift xcheck clock-skew
+
+.PHONY: signoff
+signoff: gds views
+	@failed=0; \
+	$(SIGNOFF) --out build/signoff/$(TOP) || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; \
+	done; \
+	test $$failed -eq 0

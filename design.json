@@ -54,6 +54,9 @@
   "bench": {
     "top": "soldotna_tb",
     "files": [
+      "tb/soldotna_tb_pkg.sv",
+      "tb/reference_model.sv",
+      "tb/link_partner.sv",
       "tb/soldotna_tb.sv"
     ],
     "inc": [
@@ -62,7 +65,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=order",
+      "+test=credits",
+      "+test=capacity",
+      "+test=ecc",
+      "+test=errors",
+      "+test=regport",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

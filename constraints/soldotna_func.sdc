@@ -19,6 +19,21 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 
 source [file join [file dirname [info script]] soldotna_common.sdc]
 
+# CLOCK CROSSINGS
+
+# clk and cfg_clk are asynchronous. Every path between them ends at a
+# synchronizer or at data that a synchronized handshake qualifies, so one core
+# period bounds it and the data settles before the handshake is seen.
+
+# Read data and acknowledge from the core to the register side
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] 1250
+# Request, address and write data from the register side to the core
+set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] 1250
+# Hold does not apply between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Hold does not apply between asynchronous clocks.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
 # CORE CLOCK PORTS
 
 set core [at_mean_arrival clk]

@@ -1,6 +1,7 @@
 # CLOCKS
 
-# The tester drives both clock ports at the shift rate.
+# The tester drives both clock ports from one shift clock, so the two clocks are
+# timed together and a chain that changes tree is timed through its lockup latch.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
@@ -41,9 +42,15 @@ port_budget output $register 2000 [get_ports {cfg_ack cfg_rdata*}]
 
 # SCAN PORTS
 
-# A chain may start or end in either clock domain, as the layout stitches it,
-# so the scan data ports have a budget against both clocks.
+# Both clocks come from one shift clock here, so the scan ports are timed
+# against the core clock alone, and a chain that starts or ends in the
+# register clock's domain is timed across the two related clocks.
 port_budget input $core 2000 [get_ports scan_in*]
-port_budget input $register 2000 [get_ports scan_in*] -add_delay
 port_budget output $core 2000 [get_ports scan_out*]
-port_budget output $register 2000 [get_ports scan_out*] -add_delay
+
+# SYNCHRONIZERS
+
+# The first stage of each synchronizer is no scan flop and holds no test
+# data. Its input comes from the other clock's domain, whose tree is balanced
+# apart, so hold into it is not checked in shift; setup keeps its bound.
+set_false_path -hold -to [get_cells *first_stage*]

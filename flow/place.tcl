@@ -61,6 +61,11 @@ proc join_groups {} {
   puts "group members added: $joined"
 }
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the outside driver and
+# load see one cell.
+buffer_ports
+
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design -case_ports

@@ -2,10 +2,13 @@ include = ["signoff/soldotna.limits.toml", "signoff/soldotna.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/syn/soldotna.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 
@@ -70,5 +73,10 @@ reason = "read data held stable from before the acknowledge level rises until th
 
 [[allow]]
 what = "unread_input"
-names = ["rsp0_data", "rsp1_data", "rsp2_data", "rsp3_data"]
-reason = "bits 31:7 of a snoop response carry the responder's status, which the block passes to no one and does not read"
+names = ["rsp0_data", "rsp1_data", "rsp2_data", "rsp3_data", "cfg_addr[0]", "cfg_addr[1]"]
+reason = "bits 31:7 of a snoop response carry the responder's status, which the block does not read, and register addresses are word addresses, so cfg_addr[1:0] is ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
