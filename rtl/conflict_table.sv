@@ -130,8 +130,6 @@ module conflict_table
   end
 
   // AGE
-  // Lane 1 is older when its lookup register holds a request accepted before
-  // the one in lane 0.
   logic lane1_older;
 
   assign lane1_older = lookup_valid[0] & lookup_valid[1] & (lookup_ahead[0] != 2'd0);
@@ -157,8 +155,8 @@ module conflict_table
     assign head_same[lane][1] = (head_address[lane] == lane_address[1]);
     assign skid_same[lane] = (skid_address[OTHER] == lane_address[lane]);
 
-    // The other lane's older requests are its first "ahead" ones, in order
-    // lookup register, head, skid.
+    // The other lane's older requests are its first ones in the order lookup
+    // register, head and skid, as many as the ahead count says.
     assign ahead = {1'b0, lookup_ahead[lane]};
     assign ahead_of_head = {2'b00, lookup_valid[OTHER]};
     assign older_lookup = lookup_valid[OTHER] & (ahead != 3'd0);
@@ -369,8 +367,8 @@ module conflict_table
   assign entry_push = (park[0] ? hit_vector[0] : '0) | (park[1] ? hit_vector[1] : '0);
 
   // MATCH VECTORS
-  // A lookup register keeps its match vector current: each allocation made
-  // while it waits is compared against its line.
+  // Each allocation made while a request waits in its lookup register is
+  // compared against that request's line, so the match vector stays current.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_match
     logic [CT_ENTRIES-1:0] fresh;
     logic [CT_ENTRIES-1:0] match_next;
@@ -545,7 +543,6 @@ module conflict_table
   assign entry_pop_next = pop_pending ? pop_entry : '0;
 
   // HAND-OFF PIPELINE
-  // Stage one follows the pop, stage two meets the waiter data.
   logic                    stage_one_valid;
   logic [INDEX_BITS-1:0]   stage_one_index;
   logic                    stage_one_generation;

@@ -17,7 +17,7 @@ module ct_free_select
   output logic [INDEX_BITS-1:0] second_index
 );
 
-  // Prefix OR in log steps: bit i is the OR of bits below i.
+  // Bit i of the result is the OR of the bits below i, built in log steps.
   function automatic logic [CT_ENTRIES-1:0] below(input logic [CT_ENTRIES-1:0] vector);
     logic [CT_ENTRIES-1:0] result;
     result = vector << 1;

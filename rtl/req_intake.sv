@@ -69,9 +69,8 @@ module req_intake
 
   // ORDER AGAINST THE OTHER LANE
   // Each request counts the other lane's requests that were accepted before it
-  // and have not finished their lookup yet.
-  // The sum never exceeds three, because a lane that holds three requests
-  // does not accept.
+  // and have not finished their lookup. The count stays below four because a
+  // lane that holds three requests does not accept.
   logic [1:0] port_ahead;
 
   assign accept = req_valid & req_ready;
