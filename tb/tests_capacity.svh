@@ -1,0 +1,173 @@
+    // Every entry's head gets one response on each channel, channel c of head h at edge
+    // first + h + 24 c, so a head that completes early is released before its last one.
+    function void respond_on_every_channel(request_record heads[$], longint first);
+      foreach (heads[h]) begin
+        for (int c = 0; c < RESPONSE_CHANNELS; c++) respond(heads[h], c, first + h + 24 * c);
+      end
+    endfunction
+
+    // A response whose index differs from a live entry's in bit 5 only, and is out of
+    // range, is sent on every channel ahead of the real ones.
+    function void respond_with_aliases(request_record heads[$], longint first);
+      foreach (heads[h]) begin
+        bit [5:0] alias_index = 6'(heads[h].index) ^ 6'd32;
+        if (alias_index >= model.ct_entries) begin
+          for (int c = 0; c < RESPONSE_CHANNELS; c++) begin
+            if (!partner.inject(c, response_word(alias_index, heads[h].generation, 25'($urandom)), first + h + c)) begin
+              fail("bench could not place an aliased response");
+            end
+          end
+        end
+      end
+    endfunction
+
+    // The waiter's VC keeps two free slots, and two intake requests for it arrive near
+    // the edge at which its hand-off reserves one.
+    task slot_race(int link, int waiter_vc, int offset);
+      int head_vc = (waiter_vc + 1) % VCS;
+      int other_vc = (waiter_vc + 2) % VCS;
+      bit [45:0] line;
+      request_record head;
+      request_record waiter;
+      request_record batch[$];
+      request_record late[2];
+      longint response_edge;
+
+      partner.give_credits(link, head_vc, 1);
+      open_line(link, head_vc, 1, line, head);
+      waiter = new_request(line, waiter_vc, 0);
+      send(0, waiter);
+      wait_accepted(waiter);
+      batch.push_back(new_request(address_for_link(link), waiter_vc, 0));
+      for (int k = 0; k < 3; k++) batch.push_back(new_request(address_for_link(link), head_vc, 0));
+      for (int k = 0; k < 3; k++) batch.push_back(new_request(address_for_link(link), other_vc, 0));
+      foreach (batch[k]) send(k % 2, batch[k]);
+      wait_all_accepted();
+      wait_cycles(20);
+      response_edge = cycle + 8;
+      respond(head, 0, response_edge);
+      for (int p = 0; p < 2; p++) begin
+        late[p] = new_request(address_for_link(link), waiter_vc, 0);
+        offer_at(p, late[p], response_edge + offset);
+      end
+      wait_cycles(40);
+      partner.give_credits(link, waiter_vc, 4);
+      partner.give_credits(link, head_vc, 3);
+      partner.give_credits(link, other_vc, 3);
+      wait_released(waiter);
+      foreach (late[p]) wait_released(late[p]);
+      foreach (batch[k]) wait_released(batch[k]);
+      partner.automatic_responses(line);
+    endtask
+
+    task test_capacity();
+      bit [45:0] lines[$];
+      request_record heads[$];
+      request_record batch[$];
+      request_record late;
+
+      watchdog_cycles = 90000;
+      start_run();
+
+      // EVERY ENTRY WITH ONE TO SIX WAITERS, AS FAR AS THE STORE HOLDS THEM
+      for (int round = 1; round <= 6 && model.ct_entries * round <= WAITER_SLOTS; round++) begin
+        lines.delete();
+        heads.delete();
+        for (int h = 0; h < model.ct_entries; h++) begin
+          lines.push_back(address_for_link(h % LINKS));
+          partner.manual_responses(lines[h]);
+          heads.push_back(new_request(lines[h], h % VCS, RESPONSE_CHANNELS));
+          send(h % 2, heads[h]);
+        end
+        foreach (heads[h]) wait_issued(heads[h]);
+        for (int k = 0; k < model.ct_entries * round; k++) send(k % 2, new_request(lines[k % model.ct_entries], random_vc(), 0));
+        wait_all_accepted();
+        late = new_request(fresh_address(), 0, 0);
+        send(round % 2, late);
+        wait_cycles(40);
+        check_occupancy(model.ct_entries, model.ct_entries * round, "with every entry holding waiters");
+        if (late.issued) fail("a request took an entry while every entry was in flight");
+        respond_with_aliases(heads, cycle + 4);
+        respond_on_every_channel(heads, cycle + 80);
+        wait_quiescent();
+        foreach (lines[h]) partner.automatic_responses(lines[h]);
+        check_counters($sformatf("after %0d waiters on every entry", round));
+        check_occupancy(0, 0, $sformatf("after %0d waiters on every entry", round));
+      end
+
+      // THE CAP ON EVERY ENTRY
+      // With a cap of one, a second waiter holds its port, so a request behind it on
+      // that port must not issue until the line's head completes.
+      reg_write(REG_WAITER_CAP, 1);
+      lines.delete();
+      heads.delete();
+      for (int h = 0; h < model.ct_entries - 1; h++) begin
+        lines.push_back(address_for_link(h % LINKS));
+        partner.manual_responses(lines[h]);
+        heads.push_back(new_request(lines[h], h % VCS, 1));
+        send(h % 2, heads[h]);
+      end
+      foreach (heads[h]) wait_issued(heads[h]);
+      foreach (heads[h]) begin
+        request_record probe = new_request(address_for_link(h % LINKS), 0, 0);
+        send(0, new_request(lines[h], 1, 0));
+        send(0, new_request(lines[h], 2, 0));
+        send(0, probe);
+        wait_cycles(30);
+        if (probe.issued) fail($sformatf("a request passed a waiter held by a cap of one on tag %0d's line", heads[h].tag));
+        respond(heads[h], 0, cycle + 4);
+        wait_released(probe);
+      end
+      wait_quiescent();
+      foreach (lines[h]) partner.automatic_responses(lines[h]);
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+      check_counters("after the cap on every entry");
+
+      // A FULL REGION ON EVERY LINK AND VC
+      // A flit held without credits in a second VC keeps the queue busy, so that a slot
+      // counted wrongly by the traffic before a check is still missing when it fills.
+      for (int l = 0; l < LINKS; l++) begin
+        reg_write(REG_REGION0 + 16'(4 * l), 32'h0008_0808);
+        for (int v = 0; v < VCS; v++) begin
+          int held_vc = (v + 1) % VCS;
+          request_record sentinel;
+          empty_pool(l, held_vc);
+          sentinel = new_request(address_for_link(l), held_vc, 0);
+          send(0, sentinel);
+          wait_accepted(sentinel);
+          batch.delete();
+          for (int k = 0; k < 24; k++) begin
+            batch.push_back(new_request(address_for_link(l), (k % 4 < 2) ? v : (v + 2) % VCS, partner_count()));
+            send(k % 2, batch[k]);
+          end
+          foreach (batch[k]) wait_released(batch[k]);
+          empty_pool(l, v);
+          queue_requests(l, v, 8, batch);
+          for (int k = 0; k < 2; k++) send(k % 2, new_request(address_for_link(l), v, 0));
+          wait_cycles(40);
+          check_occupancy(9, 0, $sformatf("with a region of eight on link %0d VC %0d", l, v));
+          partner.give_credits(l, v, 10);
+          partner.give_credits(l, held_vc, 1);
+          wait_quiescent();
+          refill_pool(l, v);
+          refill_pool(l, held_vc);
+        end
+        reg_write(REG_REGION0 + 16'(4 * l), DEFAULT_REGION);
+      end
+
+      // HAND-OFF AND INTAKE MEET AT THE LAST FREE SLOTS
+      // Regions of three with the neighbours full, so a slot taken twice overwrites a
+      // queued flit of the next region.
+      for (int l = 0; l < LINKS; l++) begin
+        for (int v = 0; v < VCS; v++) empty_pool(l, v);
+        reg_write(REG_REGION0 + 16'(4 * l), 32'h0003_0303);
+        for (int w = 0; w < VCS; w++) begin
+          for (int offset = -3; offset <= 3; offset++) slot_race(l, w, offset);
+        end
+        reg_write(REG_REGION0 + 16'(4 * l), DEFAULT_REGION);
+        for (int v = 0; v < VCS; v++) refill_pool(l, v);
+      end
+
+      wait_quiescent();
+      check_quiet_registers("at the end of the capacity run");
+    endtask

@@ -1,0 +1,347 @@
+    // REGISTER LISTS
+    function void writable_registers(ref bit [15:0] addresses[$]);
+      addresses.delete();
+      for (int j = 0; j < 8; j++) addresses.push_back(REG_LINK_MASK0 + 16'(4 * j));
+      addresses.push_back(REG_WAITER_CAP);
+      for (int l = 0; l < LINKS; l++) addresses.push_back(REG_CREDIT_LIMIT0 + 16'(4 * l));
+      for (int l = 0; l < LINKS; l++) addresses.push_back(REG_REGION0 + 16'(4 * l));
+      addresses.push_back(REG_ECC_INJECT);
+    endfunction
+
+    // Values that every writable register accepts without arming an injection.
+    function bit [31:0] legal_value(bit [15:0] address, bit [31:0] pattern);
+      if (address == REG_WAITER_CAP) return (pattern & 32'hFFFF_FE00) | 32'($urandom_range(256, 0));
+      if (address == REG_ECC_INJECT) return pattern & ~32'h1;
+      return pattern;
+    endfunction
+
+    task expect_shadow(string when);
+      foreach (shadow[address]) begin
+        bit [31:0] expected = shadow[address];
+        reg_expect(address, expected, when);
+      end
+    endtask
+
+    task restore_defaults();
+      bit [15:0] addresses[$];
+      writable_registers(addresses);
+      foreach (addresses[k]) begin
+        bit [31:0] value;
+        case (1'b1)
+          addresses[k] == REG_WAITER_CAP: value = DEFAULT_WAITER_CAP;
+          addresses[k] >= REG_CREDIT_LIMIT0 && addresses[k] < REG_REGION0: value = DEFAULT_CREDIT_LIMIT;
+          addresses[k] >= REG_REGION0 && addresses[k] < REG_ECC_INJECT: value = DEFAULT_REGION;
+          addresses[k] == REG_ECC_INJECT: value = 0;
+          default: begin
+            masks_t masks = DEFAULT_MASKS;
+            int j = (addresses[k] - REG_LINK_MASK0) / 4;
+            value = (j < 2) ? masks.link[j] : (j < 5) ? masks.socket[j - 2] : masks.channel[j - 5];
+          end
+        endcase
+        reg_write(addresses[k], value);
+      end
+      reg_write(REG_CONTROL, DEFAULT_CONTROL);
+    endtask
+
+    task regport_traffic(int size, bit [45:0] hot);
+      for (int k = 0; k < size; k++) begin
+        bit [45:0] line = (k % 5 == 0) ? hot : fresh_address();
+        send(k % 2, new_request(line, random_vc(), partner_count()));
+      end
+    endtask
+
+    // REGISTER PORT
+    task test_regport();
+      bit [15:0] addresses[$];
+      bit [15:0] unmapped[$];
+      bit [31:0] patterns[$];
+      bit [31:0] value;
+      bit [45:0] line;
+      request_record head;
+      request_record batch[$];
+
+      watchdog_cycles = 120000;
+      start_run();
+
+      // DEFAULTS
+      expect_shadow("default");
+      check_quiet_registers("after reset");
+      reg_expect(REG_ID, 32'(model.ct_entries), "ID");
+
+      // DISTINCT VALUES IN EVERY REGISTER
+      writable_registers(addresses);
+      foreach (addresses[k]) begin
+        value = $urandom;
+        if (addresses[k] >= REG_REGION0 && addresses[k] < REG_ECC_INJECT) begin
+          value = {8'($urandom), 8'($urandom_range(42, 1)), 8'($urandom_range(42, 1)), 8'($urandom_range(42, 1))};
+        end
+        reg_write(addresses[k], legal_value(addresses[k], value));
+      end
+      expect_shadow("after distinct writes");
+
+      // PATTERNS
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0102_0408, $urandom};
+      foreach (addresses[k]) begin
+        foreach (patterns[p]) begin
+          reg_write(addresses[k], legal_value(addresses[k], patterns[p]));
+          value = shadow[addresses[k]];
+          reg_expect(addresses[k], value, "pattern readback");
+        end
+      end
+      expect_shadow("after the patterns");
+
+      // READ-ONLY REGISTERS IGNORE WRITES
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_OCCUPANCY, 32'hFFFF_FFFF);
+      reg_expect(REG_ID, 32'(model.ct_entries), "ID after a write");
+      reg_expect(REG_STATUS, expected_status(), "STATUS after a write");
+      reg_expect(REG_OCCUPANCY, 32'h0, "OCCUPANCY after a write");
+
+      // UNMAPPED ADDRESSES
+      unmapped = '{16'h000C, 16'h0034, 16'h0038, 16'h003C, 16'h0064, 16'h0068, 16'h007C, 16'h00A8, 16'h00AC,
+                   16'h00B4, 16'h00FC, 16'h0100, 16'h0104, 16'h0204, 16'h1010, 16'h1030, 16'h8004, 16'h8060, 16'hFFFC};
+      foreach (unmapped[k]) reg_write(unmapped[k], 32'hFFFF_FFFF);
+      foreach (unmapped[k]) reg_expect(unmapped[k], 32'h0, "unmapped address");
+      expect_shadow("after writes to unmapped addresses");
+
+      // LOW ADDRESS BITS
+      reg_write(REG_WAITER_CAP | 16'h1, 32'd17);
+      reg_expect(REG_WAITER_CAP | 16'h2, 32'd17, "WAITER_CAP through address bits 1:0");
+      reg_expect(REG_LINK_MASK0 | 16'h3, shadow[REG_LINK_MASK0], "LINK_MASK0 through address bits 1:0");
+      restore_defaults();
+      expect_shadow("after restoring defaults");
+
+      // INTAKE ENABLE
+      reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+      reg_expect(REG_CONTROL, 32'h0, "CONTROL after disabling intake");
+      reg_expect(REG_STATUS, expected_status(), "STATUS with intake disabled");
+      batch.delete();
+      for (int k = 0; k < 8; k++) begin
+        batch.push_back(new_request(fresh_address(), k % 3, 0));
+        send(k % 2, batch[k]);
+      end
+      wait_cycles(100);
+      foreach (batch[k]) if (batch[k].accepted) fail("request accepted with intake disabled");
+      reg_write(REG_CONTROL, 32'h1);
+      wait_quiescent();
+      line = fresh_address();
+      regport_traffic(400, line);
+      wait_cycles(60);
+      reg_write(REG_CONTROL, 32'h0);
+      wait_cycles(40);
+      wait_outstanding_zero();
+      if (pending[0].size() + pending[1].size() == 0) fail("intake disable came too late to test");
+      reg_expect(REG_OCCUPANCY, 32'h0, "OCCUPANCY with intake disabled and drained");
+      reg_write(REG_CONTROL, 32'h1);
+      wait_quiescent();
+      check_counters("after the intake enable cases");
+
+      // COUNTERS CLEAR ON WRITE
+      for (int k = 0; k < 10; k++) reg_write(REG_ACCEPTED + 16'(4 * k), $urandom);
+      check_counters("after clearing every counter");
+      open_line(1, 0, 2, line, head);
+      for (int k = 0; k < 3; k++) send(k % 2, new_request(line, k % 3, 0));
+      for (int k = 0; k < 5; k++) begin
+        if (!partner.inject(k % RESPONSE_CHANNELS, response_word(6'(40 + k), 1'b0, 25'($urandom)), cycle + 4 + k)) fail("bench could not place a response");
+      end
+      wait_cycles(50);
+      respond_all(head, cycle + 4);
+      partner.automatic_responses(line);
+      regport_traffic(120, line);
+      wait_quiescent();
+      check_counters("after counted traffic");
+
+      // HASH MASKS CHANGED DURING TRAFFIC
+      regport_traffic(500, fresh_address());
+      for (int j = 0; j < 8; j++) reg_write(REG_LINK_MASK0 + 16'(4 * j), $urandom);
+      wait_quiescent();
+      for (int k = 0; k < 40; k++) send(k % 2, new_request(address_for_link(k % LINKS), k % 3, partner_count()));
+      wait_quiescent();
+      regport_traffic(300, fresh_address());
+      restore_defaults();
+      wait_quiescent();
+
+      // CAP CHANGES APPLY TO THE NEXT PARK
+      reg_write(REG_WAITER_CAP, 1);
+      line = address_for_link(2);
+      partner.hold_responses(line);
+      head = new_request(line, 0, 1);
+      send(0, head);
+      wait_issued(head);
+      for (int k = 0; k < 4; k++) send(0, new_request(line, k % 3, 0));
+      wait_cycles(40);
+      check_occupancy(1, 1, "with a cap of one");
+      reg_write(REG_WAITER_CAP, 3);
+      wait_cycles(40);
+      check_occupancy(1, 3, "after raising the cap to three");
+      partner.release_responses(line);
+      wait_quiescent();
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+
+      check_quiet_registers("at the end of the register run");
+      expect_shadow("at the end of the register run");
+    endtask
+
+    // CORE RESET ALONE
+    task test_core_reset();
+      request_record batch[$];
+      bit [45:0] line;
+      bit [31:0] value;
+
+      watchdog_cycles = 60000;
+      start_run();
+
+      // Limit 8 on link 0 VC 0 and eight flits in flight whose credits return during the reset.
+      reg_write(REG_CREDIT_LIMIT0, 32'h0020_2008);
+      partner.initial_count[0][0] = 8;
+      for (int k = 0; k < 8; k++) begin
+        batch.push_back(new_request(address_for_link(0), 0, 1));
+        partner.hold_responses(batch[k].address);
+        send(k % 2, batch[k]);
+      end
+      for (int k = 0; k < 20; k++) send(k % 2, new_request(address_for_link(1 + k % 3), random_vc(), partner_count()));
+      foreach (batch[k]) wait_issued(batch[k]);
+      core_reset(4);
+      foreach (batch[k]) partner.release_responses(batch[k].address);
+      partner.hold_credits(0, 0);
+      for (int k = 0; k < 2 * INDEX_SPACE; k++) begin
+        void'(partner.inject(k % RESPONSE_CHANNELS, response_word(6'(k), 1'(k / INDEX_SPACE), 25'($urandom)),
+                             cycle + 20 + k / RESPONSE_CHANNELS));
+      end
+      @(negedge cfg_clk);
+      reg_access(1'b0, REG_STATUS, 0, value, 1'b1);
+      if (value !== 32'h2) fail($sformatf("STATUS reads %h during the drain, expected 2", value));
+      batch.delete();
+      for (int k = 0; k < 20; k++) begin
+        batch.push_back(new_request(address_for_link(0), 0, 0));
+        send(k % 2, batch[k]);
+      end
+      wait_for_intake();
+      expect_shadow("after rst_n");
+      wait_cycles(100);
+      expect_issued(batch, 8, "link 0 VC 0 after a reset with a partner buffer of 8");
+      partner.give_credits(0, 0, 12);
+      wait_quiescent();
+      check_quiet_registers("after rst_n");
+      partner.initial_count[0][0] = PARTNER_CREDITS;
+      refill_pool(0, 0);
+      check_counters("after the first reset case");
+
+      // A long reset with register accesses waiting in it.
+      reg_write(REG_LINK_MASK1, 32'h1234_5678);
+      for (int k = 0; k < 4; k++) begin
+        line = address_for_link(k);
+        partner.hold_responses(line);
+        send(k % 2, new_request(line, k % 3, 2));
+        for (int w = 0; w < 12; w++) send(w % 2, new_request(line, random_vc(), partner_count()));
+      end
+      for (int k = 0; k < 60; k++) send(k % 2, new_request(fresh_address(), random_vc(), partner_count()));
+      wait_cycles(150);
+      reg_write(REG_CONTROL, 32'h0);
+      model.park_floor_check = 1'b0;
+      model.handoff_check = 1'b0;
+      fork
+        core_reset(300);
+        begin
+          wait_cycles(40);
+          reg_expect(REG_LINK_MASK1, DEFAULT_MASKS.link[1], "LINK_MASK1 read during rst_n");
+          reg_write(REG_WAITER_CAP, 7);
+        end
+      join
+      wait_for_intake();
+      expect_shadow("after a long rst_n");
+      wait_quiescent();
+      check_quiet_registers("after a long rst_n");
+
+      // Mid-traffic reset with responses as late as the partner's longest.
+      model.park_floor_check = 1'b0;
+      model.handoff_check = 1'b0;
+      partner.response_latest = 100;
+      for (int k = 0; k < 600; k++) begin
+        bit [45:0] address = (k % 7 == 0) ? line : fresh_address();
+        send(k % 2, new_request(address, random_vc(), partner_count()));
+      end
+      wait_cycles(180);
+      core_reset(4);
+      wait_for_intake();
+      wait_quiescent();
+      partner.response_latest = 16;
+      check_quiet_registers("at the end of the core reset run");
+    endtask
+
+    // REGISTER CLOCK RESET ALONE
+    task test_cfg_reset();
+      bit [45:0] warm[$];
+      bit [31:0] value;
+
+      watchdog_cycles = 80000;
+      start_run();
+      model.park_floor_check = 1'b0;
+      model.handoff_check = 1'b0;
+      for (int h = 0; h < 8; h++) warm.push_back(fresh_address());
+      offer_gap_percent[0] = 30;
+      offer_gap_percent[1] = 30;
+      for (int k = 0; k < 2400; k++) begin
+        bit [45:0] line = ($urandom_range(9, 0) < 3) ? warm[$urandom_range(7, 0)] : fresh_address();
+        send(k % 2, new_request(line, random_vc(), partner_count()));
+      end
+
+      for (int k = 0; k < 16; k++) begin
+        int variant = k % 4;
+        bit write = (k / 4) % 2 == 0;
+        bit [15:0] address = write ? REG_WAITER_CAP : REG_ID;
+        bit [31:0] first_value = 20 + k;
+        bit [31:0] second_value = 40 + k;
+
+        // Interrupted access
+        @(negedge cfg_clk);
+        cfg_req = 1'b1;
+        cfg_write = write;
+        cfg_addr = address;
+        cfg_wdata = first_value;
+        case (variant)
+          0: repeat (1 + k % 3) @(negedge cfg_clk);
+          1, 2: begin
+            while (cfg_ack !== 1'b1) @(posedge cfg_clk);
+            @(negedge cfg_clk);
+            if (variant == 2) begin
+              cfg_req = 1'b0;
+              @(negedge cfg_clk);
+            end
+          end
+          default: begin
+            while (cfg_ack !== 1'b1) @(posedge cfg_clk);
+            @(negedge cfg_clk);
+            cfg_req = 1'b0;
+            while (cfg_ack !== 1'b0) @(posedge cfg_clk);
+            @(negedge cfg_clk);
+          end
+        endcase
+        cfg_rst_n = 1'b0;
+        cfg_req = 1'b0;
+        cfg_addr = 16'($urandom);
+        cfg_wdata = $urandom;
+        repeat (4 + k % 3) @(negedge cfg_clk);
+
+        // Access in the first cycle after the reset
+        cfg_rst_n = 1'b1;
+        ack_late_allowance = 48;
+        if (write) begin
+          reg_access(1'b1, REG_WAITER_CAP, second_value, value, 1'b1);
+          shadow[REG_WAITER_CAP] = second_value;
+          reg_expect(REG_WAITER_CAP, second_value, "WAITER_CAP after an interrupted write");
+        end else begin
+          reg_access(1'b0, REG_LINK_MASK1, 0, value, 1'b1);
+          if (value !== shadow[REG_LINK_MASK1]) fail($sformatf("LINK_MASK1 reads %h after an interrupted read", value));
+        end
+        wait_cycles($urandom_range(200, 20));
+      end
+
+      offer_gap_percent[0] = 0;
+      offer_gap_percent[1] = 0;
+      wait_quiescent();
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+      check_quiet_registers("at the end of the register reset run");
+      expect_shadow("at the end of the register reset run");
+    endtask
