@@ -5,3 +5,8 @@ placement_grid,detailed placement,0.042,0.000,n/a,0.096,n/a,14355,M5 straps 0.02
 placement_outputs,detailed placement,0.060,0.000,n/a,0.097,n/a,14215,link output strips 5 um wide; drops 5.8 and 6.4 mV
 placement_gates,detailed placement,0.053,0.000,n/a,0.097,n/a,14276,clock gate test enables on scan_en; drops 7.0 and 7.6 mV
 placement_final,detailed placement,0.041,0.000,n/a,0.095,n/a,14318,kit's thin xp cells barred from repair; drops 7.0 and 7.7 mV
+route_first,final,0.029,0.000,0.003,0,0,15041,placement_gates; skew bound 25 ps; sign-off refused the DEF for its clock rule and read FF hold -0.6 ps
+clock_skew_bound,clock tree,0.030,0.000,0.010,n/a,n/a,14762,placement_gates; skew bound 0 ps; registers' clocks over 80 ps at SS
+route_macro_copy,final,0.009,0.000,0.008,0,0,14972,placement_final; memory clock buffers copied from the nearest leaf; one memory 97 ps late
+route_macro_arrival,final,0.014,0.000,0.009,0,0,14957,placement_final; memory clock buffers by arrival; sign-off read 559 shift hold misses at FF
+route_scenes,final,0.008,0.000,0.006,0,0,14946,placement_final; register clock delayed to the core clock; four scenes in repair
