@@ -91,7 +91,7 @@ $(PNR_DIR)/7_detail.odb: $(PNR_DIR)/7_detail.digest | $(PNR_DIR)/6_stitch.odb
 
 # TARGETS
 
-.PHONY: floorplan place-global place check-floorplan check-floorplan-case placement-picture
+.PHONY: floorplan place-global place check-floorplan check-floorplan-case placement-picture layout-picture
 
 floorplan: $(PNR_DIR)/3_pins.odb
 
@@ -131,3 +131,10 @@ placement-picture: $(PNR_DIR)/7_detail.odb
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 		> $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 	convert $(PNR_DIR)/placement.png -resize 70% -colors 16 runs/placement.png
+
+layout-picture: $(PNR_DIR)/final.odb
+	@mkdir -p runs
+	@$(PNR_ENV) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(PNR_DIR)/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	convert $(PNR_DIR)/layout.png -resize 70% -colors 16 runs/layout.png

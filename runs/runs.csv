@@ -10,3 +10,5 @@ clock_skew_bound,clock tree,0.030,0.000,0.010,n/a,n/a,14762,placement_gates; ske
 route_macro_copy,final,0.009,0.000,0.008,0,0,14972,placement_final; memory clock buffers copied from the nearest leaf; one memory 97 ps late
 route_macro_arrival,final,0.014,0.000,0.009,0,0,14957,placement_final; memory clock buffers by arrival; sign-off read 559 shift hold misses at FF
 route_scenes,final,0.008,0.000,0.006,0,0,14946,placement_final; register clock delayed to the core clock; four scenes in repair
+route_ct32,final,0.070,0.000,0.008,0,0,14109,32 entries; die 134.784 x 215.730 um; first whole sign-off run (signoff_first)
+route_buffers,final,0.040,0.000,0.005,0,0,14198,port buffers; shift mode on one shift clock; second whole sign-off run (signoff_second)
