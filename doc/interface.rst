@@ -302,6 +302,9 @@ Where requests meet
      - All three are taken while the link's staging buffer has room, else the intake
        requests wait at lookup. A hand-off never waits for room, because its slot was
        reserved before its waiter store read began.
+   * - An entry with waiters completes while its waiter's VC region is full
+     - The release and the hand-off wait together until a slot of that region can
+       be reserved for the waiter.
    * - Two entries with waiters complete in one cycle
      - One hand-off read is made a cycle, so the other entry's release and hand-off
        wait a cycle. Their order is free.
@@ -341,7 +344,9 @@ link's ``REGION`` register. After ``rst_n`` every credit pool is empty. Each
 ``crdN_return`` bit adds a credit to its pool, up to the pool's limit in
 ``CREDIT_LIMIT``. A return that would take the pool above its limit is dropped.
 Returns while ``rst_n`` is low are dropped. A lowered limit never takes back credits
-already held. The pool then falls with use until it is below the new limit.
+already held. A credit is taken when the link grants the flit, up to three cycles
+before the flit is on the port, and a return in the same cycle as a take is judged
+against the pool after the take. The pool then falls with use until it is below the new limit.
 
 Latency
 -------
