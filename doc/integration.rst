@@ -11,8 +11,8 @@ Placement
 - The block is placed at an x that is a multiple of 0.192 um.
 - Only R0 and MX are allowed. MY and R180 mirror the x coordinates and would move
   the reserved tracks off the chip's grid.
-- The die is 138.24 x 221.13 um at the first placement. Its width stays a multiple of
-  1.728 um and its height a multiple of 0.27 um.
+- The die is 134.784 x 215.730 um. Its width is a multiple of 1.728 um and its height
+  a multiple of 0.27 um.
 
 Reserved M7 tracks
 ------------------
