@@ -3,6 +3,9 @@
 SYNTH := gatesyn
 PNR := laypnr -threads 4 -no_init -no_splash -exit
 SIM := poppy sim
+
+# Four-state bench runs: top, include folders, sources; plusargs follow.
+FOUR_STATE_SIM = $(SIM) --top $(1) --timescale 1ns/1ps --threads 4 --seed 1 $(addprefix -I,$(2)) $(3)
 EQUIV := eqcheck
 
 .PHONY: tool-versions
