@@ -38,6 +38,10 @@ source says otherwise. Figures that rest on the memories' typical-only views
 | Release loop | <= 7 cycles | 7 | bench `latency` |
 | Empty-queue issue | <= 6 cycles | 5 | bench `latency` |
 
+`make ci` passed all eight of its steps in 16.5 minutes on commit `e05012e`: bench,
+coverage and mutants, synthesis, equivalence of the synthesized and placed netlists,
+placement, the early sign-off checks and the floorplan check.
+
 ## What is open
 
 - `signoff/pending` lists every open sign-off item with its figure:
