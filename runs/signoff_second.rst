@@ -5,7 +5,11 @@ We ran the sign-off command on the layout ``route_buffers`` (commit ``c509bd6`` 
 the flow, frozen RTL ``b5dfc9f``), which carries the port buffers and the shift-mode
 constraints that the first run asked for.
 
-RESULT_LINES
+The run was started at 02:49 and had not ended when this record was written, after 75
+minutes: the timing audit behind the sdc, constrained, exceptions and clocks checks
+was still reading the ports, and routing, goals and record had not reported. No
+verdict line exists for it. The early run of ``make ci`` on the placed layout passed
+sdc (21 items), constrained (19) and exceptions (3) in both modes.
 
 Every fault of the first run is gone: structure, electrical and rtl pass, and slack
 passes in both modes at SS, TT and FF.

@@ -10,7 +10,7 @@ macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The whole sign-off run `signoff_second` on the routed layout passed every check that had reported when this README was written, except the gate-level simulation of one bench run on the routed netlist, which is listed in `signoff/pending`. Its last checks are recorded in [runs/signoff_second.rst](runs/signoff_second.rst).
+**Status: not signed off.** The whole sign-off run `signoff_second` on the routed layout passed every check that had reported when this README was written (it gave no verdict, see below), except the gate-level simulation of one bench run on the routed netlist, which is listed in `signoff/pending`. Its last checks are recorded in [runs/signoff_second.rst](runs/signoff_second.rst).
 
 ## Targets and results
 
@@ -56,6 +56,11 @@ placement, the early sign-off checks and the floorplan check.
 - Timing, power and drop through the memories rest on their typical-only views and
   are estimates. The ASAP7 kit has no antenna rules and no device-level LVS deck, so
   LVS traces metal to the cells' pins only.
+- The whole run `signoff_second` gave no verdict: its timing audit (sdc,
+  constrained, exceptions, clocks), routing and goals had not reported after 75
+  minutes. The early checks in CI pass sdc, constrained and exceptions on the
+  placed layout, and the flow's own router check reports no violation.
+- `make signoff` has not yet been run from a clean checkout.
 - The shift-to-functional mode change has no bench run of its own.
 
 ## Building
