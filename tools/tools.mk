@@ -82,3 +82,7 @@ equivalence: $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
 
 ci-equivalence: $(CI_PLACE_TARGET) $(EQUIV_REFERENCE)
 	$(call run_equivalence,$(CI_PLACED_NETLIST),$(CI_DIR)/equivalence)
+
+.PHONY: bench-poppy
+
+bench-poppy: bench-four-state
