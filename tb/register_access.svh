@@ -1,4 +1,6 @@
     // REGISTER ACCESS
+    longint accepted_at_acknowledge;
+
     // With start_now the request rises at once, which must be at a falling edge of cfg_clk.
     task reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
                     output bit [31:0] rdata, input bit start_now = 1'b0);
@@ -27,6 +29,7 @@
         end
       end while (cfg_ack !== 1'b1);
       rdata = cfg_rdata;
+      accepted_at_acknowledge = model.accepted;
       ack_late_allowance = 0;
       if (trace) $display("trace %0d register %s %h data %h", cycle, write ? "write" : "read", address, write ? wdata : rdata);
       @(negedge cfg_clk);

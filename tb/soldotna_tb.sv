@@ -17,11 +17,13 @@ module soldotna_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The register clock runs a little slow, so that its edges drift across the core
+  // clock's cycles during a run.
   initial begin
     int seed_value;
-    cfg_period_ns = 10.0;
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
+    cfg_period_ns = 10.0 + 0.01 * (1 + seed_value % 4);
     cfg_phase_ns = 0.11 + 0.07 * (seed_value % 7);
     cfg_clk = 1'b0;
     #(cfg_phase_ns);
@@ -398,7 +400,7 @@ module soldotna_tb;
           if ($isunknown(cfg_rdata)) fail("cfg_rdata unknown at acknowledge");
           rdata_held = cfg_rdata;
         end else if (cfg_ack === 1'b1 && cfg_rdata !== rdata_held) begin
-          fail("cfg_rdata changed while cfg_ack is high");
+          fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack is high", rdata_held, cfg_rdata));
         end
         if (cfg_ack === 1'b0 && ack_previous && req_previous) fail("cfg_ack fell while cfg_req is high");
       end

@@ -1,8 +1,10 @@
-    // Every entry's head gets one response on each channel, channel c of head h at edge
-    // first + h + 24 c, so a head that completes early is released before its last one.
+    // Every entry's head gets one response on each channel. The first three come together
+    // and the last, on channel 3, three cycles a head later, so that releases never queue
+    // and a head that completes early is released well before its last response.
     function void respond_on_every_channel(request_record heads[$], longint first);
       foreach (heads[h]) begin
-        for (int c = 0; c < RESPONSE_CHANNELS; c++) respond(heads[h], c, first + h + 24 * c);
+        for (int c = 0; c < RESPONSE_CHANNELS - 1; c++) respond(heads[h], c, first + h + c);
+        respond(heads[h], RESPONSE_CHANNELS - 1, first + 40 + 3 * h);
       end
     endfunction
 
@@ -21,17 +23,20 @@
       end
     endfunction
 
-    // The waiter's VC keeps two free slots, and two intake requests for it arrive near
-    // the edge at which its hand-off reserves one.
-    task slot_race(int link, int waiter_vc, int offset);
+    // Two intake requests for the waiter's VC arrive near the edge at which its hand-off
+    // reserves a slot, with the neighbouring regions full. More requests then fill the
+    // waiter's region, so that a slot counted wrongly in the race shows as a wrong
+    // number of entries. Intake that wins the last slot leaves the waiter parked.
+    task slot_race(int link, int waiter_vc, int offset, int region);
       int head_vc = (waiter_vc + 1) % VCS;
       int other_vc = (waiter_vc + 2) % VCS;
       bit [45:0] line;
       request_record head;
       request_record waiter;
       request_record batch[$];
-      request_record late[2];
+      request_record late[$];
       longint response_edge;
+      bit [31:0] occupancy;
 
       partner.give_credits(link, head_vc, 1);
       open_line(link, head_vc, 1, line, head);
@@ -47,11 +52,21 @@
       response_edge = cycle + 8;
       respond(head, 0, response_edge);
       for (int p = 0; p < 2; p++) begin
-        late[p] = new_request(address_for_link(link), waiter_vc, 0);
+        late.push_back(new_request(address_for_link(link), waiter_vc, 0));
         offer_at(p, late[p], response_edge + offset);
       end
+      wait_cycles(30);
+      for (int k = 0; k < region - 2; k++) begin
+        late.push_back(new_request(address_for_link(link), waiter_vc, 0));
+        send(k % 2, late[$]);
+      end
       wait_cycles(40);
-      partner.give_credits(link, waiter_vc, 4);
+      reg_read(REG_OCCUPANCY, occupancy);
+      if (occupancy != 32'(region + 6) && occupancy != {7'd0, 9'd1, 10'd0, 6'(region + 7)}) begin
+        fail($sformatf("OCCUPANCY reads %h after a slot race on link %0d VC %0d at offset %0d", occupancy, link,
+                       waiter_vc, offset));
+      end
+      partner.give_credits(link, waiter_vc, region + 2);
       partner.give_credits(link, head_vc, 3);
       partner.give_credits(link, other_vc, 3);
       wait_released(waiter);
@@ -61,6 +76,7 @@
     endtask
 
     task test_capacity();
+      int race_regions[2] = '{3, 10};
       bit [45:0] lines[$];
       request_record heads[$];
       request_record batch[$];
@@ -74,7 +90,7 @@
         lines.delete();
         heads.delete();
         for (int h = 0; h < model.ct_entries; h++) begin
-          lines.push_back(address_for_link(h % LINKS));
+          lines.push_back(address_for_link((h + round) % LINKS));
           partner.manual_responses(lines[h]);
           heads.push_back(new_request(lines[h], h % VCS, RESPONSE_CHANNELS));
           send(h % 2, heads[h]);
@@ -88,7 +104,7 @@
         check_occupancy(model.ct_entries, model.ct_entries * round, "with every entry holding waiters");
         if (late.issued) fail("a request took an entry while every entry was in flight");
         respond_with_aliases(heads, cycle + 4);
-        respond_on_every_channel(heads, cycle + 80);
+        respond_on_every_channel(heads, cycle + 60);
         wait_quiescent();
         foreach (lines[h]) partner.automatic_responses(lines[h]);
         check_counters($sformatf("after %0d waiters on every entry", round));
@@ -155,14 +171,19 @@
         reg_write(REG_REGION0 + 16'(4 * l), DEFAULT_REGION);
       end
 
-      // HAND-OFF AND INTAKE MEET AT THE LAST FREE SLOTS
-      // Regions of three with the neighbours full, so a slot taken twice overwrites a
-      // queued flit of the next region.
+      // HAND-OFF AND INTAKE MEET IN ONE REGION
+      // The waiter's region has three slots, so that the race is for the last free
+      // ones, or ten, so that all three take a slot in one cycle. The neighbouring
+      // regions of three are full, so a slot taken twice overwrites a queued flit.
       for (int l = 0; l < LINKS; l++) begin
         for (int v = 0; v < VCS; v++) empty_pool(l, v);
-        reg_write(REG_REGION0 + 16'(4 * l), 32'h0003_0303);
         for (int w = 0; w < VCS; w++) begin
-          for (int offset = -3; offset <= 3; offset++) slot_race(l, w, offset);
+          foreach (race_regions[r]) begin
+            bit [31:0] region = 32'h0003_0303;
+            region[8 * w +: 8] = 8'(race_regions[r]);
+            reg_write(REG_REGION0 + 16'(4 * l), region);
+            for (int offset = -3; offset <= 3; offset++) slot_race(l, w, offset, race_regions[r]);
+          end
         end
         reg_write(REG_REGION0 + 16'(4 * l), DEFAULT_REGION);
         for (int v = 0; v < VCS; v++) refill_pool(l, v);

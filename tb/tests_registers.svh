@@ -152,6 +152,22 @@
       wait_quiescent();
       check_counters("after counted traffic");
 
+      // A COUNTER CLEARED DURING TRAFFIC
+      // The clear lands somewhere between the request and its acknowledge, and once.
+      begin
+        longint before_write;
+        longint at_acknowledge;
+        regport_traffic(600, fresh_address());
+        wait_cycles(50);
+        before_write = model.accepted;
+        reg_access(1'b1, REG_ACCEPTED, $urandom, value);
+        at_acknowledge = accepted_at_acknowledge;
+        wait_quiescent();
+        reg_expect_range(REG_ACCEPTED, model.accepted - at_acknowledge, model.accepted - before_write,
+                         "ACCEPTED cleared during traffic");
+        reg_write(REG_ACCEPTED, 0);
+      end
+
       // HASH MASKS CHANGED DURING TRAFFIC
       regport_traffic(500, fresh_address());
       for (int j = 0; j < 8; j++) reg_write(REG_LINK_MASK0 + 16'(4 * j), $urandom);
