@@ -45,8 +45,9 @@ placement, the early sign-off checks and the floorplan check.
 ## What is open
 
 - `signoff/pending` lists every open sign-off item with its figure:
-  - the gate-level run `capacity` on the routed netlist, whose register-read check is
-    narrower than the interface note allows;
+  - the gate-level run `capacity` on the routed netlist, whose register-read check was
+    narrower than the interface note allows; the bench now accepts both outcomes,
+    and gate-level simulation has not been rerun with it;
   - the locked limit `cells = 94000`, which is twice the requirements' planned size of
     about 47,000.
 - The block has 52,869 cells at synthesis against about 47,000 planned, with
