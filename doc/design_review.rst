@@ -4,7 +4,9 @@ Soldotna-MIS design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan. They worked concrete cases through it and reported the faults they
 could show, each with its failing case. Rows R1 to R15 are their findings, and rows
-M1 to M4 are faults that the protocol models found later in the same plan. Runs are
+M1 to M4 are faults that the protocol models found later in the same plan. Rows S1
+to S6 come from a second reading of the plan against the requirements, after the RTL
+freeze. Each was run on the design as it then stood. Runs are
 the testbench's, named as the bench selects them, and model cases are in
 ``tests/cases``.
 
@@ -179,6 +181,57 @@ the testbench's, named as the bench selects them, and model cases are in
        not made their lookup (two bits, in place of the age bit), and waits while
        any of them, in the lookup register or the port buffer, has its line.
      - ``order`` and ``random`` bench runs (hot line with the cap reached)
+
+   * - S1
+     - A core reset alone with the link idle and the partner's buffers empty. The pools
+       restart empty and fill only from returns, and the partner has nothing to return,
+       so no flit ever leaves again. Power-up with the partner's first credits sent
+       during the reset ends the same way. A limit lowered to 4 with 16 flits out
+       drops 12 returns for good, and raising it again does not recover them.
+     - high
+     - Credits are counted on this side: flits granted and not yet returned, against
+       the limit, cleared by ``rst_n``. The partner sends no initial credits. Returns
+       during the reset and the drain are still dropped (R9, M4).
+     - ``credits``, ``core_reset``, message model
+   * - S2
+     - Port 0's lookup is held at the cap with A (line X) behind it in its buffer, and
+       port 1 then accepts B for line X. B compares only with the other lookup
+       register and passes A.
+     - high
+     - Already handled by F1: a lookup waits for every older request of the other
+       port, in its lookup register, head or skid register.
+     - ``order``
+   * - S3
+     - Both ports send distinct lines hashed to one link for ten cycles. Staging takes
+       three flits a cycle and drains one, and only the region is checked, so the
+       staging buffer overflows and a flit is lost.
+     - high
+     - Already handled: the link offers no region slot while its staging buffer, with
+       every reserved hand-off counted, could not take a full cycle of arrivals.
+     - ``capacity``
+   * - S4
+     - The hash masks change while line X is in flight. A waiter parked after the write
+       would go out with the new home on the old link, and a change that needs two
+       writes hashes some requests with a half-changed set.
+     - medium
+     - Already handled for waiters: the entry keeps the first request's link, socket
+       and channel, and hand-offs use them. The specification now gives the rule for
+       several masks: intake is disabled across the writes.
+     - ``regport``
+   * - S5
+     - Three entries complete in one cycle and one release waits. In the next cycle its
+       release goes out and the entry is freed while a lookup on its line parks on it.
+     - high
+     - Already handled by M1: a lookup waits while its entry is complete and has no
+       waiter, whenever its ordering completed.
+     - ``order``, pipeline model
+   * - S6
+     - A double-bit error turns the index in entry 5's queued flit into 6. The poisoned
+       flit's snoop responses echo index 6 and complete entry 6 early.
+     - high
+     - After a fatal error no response is matched or counted, and no release or
+       hand-off is started, until ``rst_n``.
+     - ``ecc``
 
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change

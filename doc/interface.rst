@@ -208,6 +208,15 @@ hashed with the masks in force in the cycle of its acceptance. A request accepte
 after the mask write's ``cfg_ack`` has risen uses the new masks. For a request accepted
 while the write is crossing, either set of masks is allowed.
 
+Each mask register takes effect on its own. To change several masks together, software
+first writes ``CONTROL`` with intake disabled, writes the masks, and then enables intake
+again: no request is accepted between the writes, so none is hashed with a half-changed
+set. Requests already accepted keep the hash of their acceptance, because it is taken at
+the port. A line keeps the home of its first in-flight request: a request parked on a
+line whose first request was hashed with the old masks is issued on that request's link
+with its home socket and memory channel (see Normal operation), and a request to the
+line accepted after the line's entry has been freed takes the new masks.
+
 Normal operation
 ----------------
 
@@ -257,7 +266,8 @@ Entries and generations
 -----------------------
 
 Each entry has a generation bit, which toggles every time the entry is given to a new
-request, either by allocation or when a waiter takes it over. A snoop response
+request, either by allocation or when a waiter takes it over. ``rst_n`` clears every
+generation bit, so the first request given an entry after a reset carries generation 1. A snoop response
 matches an entry when its index is below ``CT_ENTRIES``, the entry is in flight, its
 flit has left, and the generation is equal. Each matching response lowers the entry's
 count by one. Up to four responses may match one entry in one cycle. The count never
@@ -340,13 +350,22 @@ Link queues and credits
 -----------------------
 
 Each link queue holds 128 flits, split into three VC regions whose sizes come from the
-link's ``REGION`` register. After ``rst_n`` every credit pool is empty. Each
-``crdN_return`` bit adds a credit to its pool, up to the pool's limit in
-``CREDIT_LIMIT``. A return that would take the pool above its limit is dropped.
-Returns while ``rst_n`` is low are dropped. A lowered limit never takes back credits
-already held. A credit is taken when the link grants the flit, up to three cycles
-before the flit is on the port, and a return in the same cycle as a take is judged
-against the pool after the take. The pool then falls with use until it is below the new limit.
+link's ``REGION`` register.
+
+Credits are counted on this side. For each link and VC the block counts the flits it
+has granted and whose credit has not come back, the VC's outstanding count. A flit of
+the VC may be granted while the outstanding count is below the VC's limit in
+``CREDIT_LIMIT``, which is therefore the partner's buffer count for that VC. The count
+rises by one at each grant, up to three cycles before the flit is on the port, and
+each ``crdN_return`` bit lowers it by one. A return in the same cycle as a grant is
+judged against the count after the grant, and a return that finds the count at zero is
+dropped. ``rst_n`` sets every count to zero, and returns while ``rst_n`` is low or
+during the drain that follows it are dropped.
+
+The partner sends no initial credits: it returns one credit for each flit, once the
+flit has left its buffer. A limit change applies from the next grant. A lowered limit
+stops the VC until enough flits have come back, and a raised one lets it issue again
+at once, so no credit is ever lost by a limit change. A limit of 0 stops the VC.
 
 Latency
 -------
@@ -377,9 +396,14 @@ one in each macro of a pair. Every read is checked.
 - An uncorrectable error is fatal. The flit built from the word leaves with poison
   set, nothing in the conflict table is updated from it, ``STATUS.fatal`` is set,
   ``UNCORRECTABLE`` counts it, and both ``reqN_ready`` stay low until ``rst_n``. After
-  a fatal error the block keeps issuing and releasing other requests as far as their
-  state allows, but no flit or release is promised, except that a poisoned flit's
-  request gets no release.
+  a fatal error the block stops safely until ``rst_n``: it matches no snoop response
+  and starts no release or hand-off. Flits already queued or granted may still leave
+  and no flit is promised. Precisely, every snoop response sampled after the edge at
+  which the link partner samples the poisoned flit is dropped without being counted,
+  and the cache samples no release two or more cycles after that edge. (A waiter-store
+  error sets ``STATUS.fatal`` before its poisoned flit can leave, so the same bounds
+  hold for it.) The register port keeps working, so that software can read the status
+  and counters.
 - Protocol errors are responses that match nothing or would take a count below zero.
   They are dropped and counted in ``PROTOCOL_ERRORS``.
 
@@ -401,7 +425,8 @@ Registers are 32 bits at byte addresses that are multiples of 4. ``cfg_addr[1:0]
 ignored. An address not in the map reads 0 and ignores writes. Unused bits read 0.
 All registers and counters are in the core domain and return to their defaults on
 ``rst_n``. Counters count up, hold at all ones, and are cleared by a write of any
-value.
+value. Events in the cycle in which the clearing write takes effect are counted in the
+cleared value, so a later read covers every event from the write on.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +472,15 @@ value.
      - ``WAITER_CAP``
      - RW
      - 32
-     - 8:0 waiters a line may have (0 to 256). A change applies to the next park.
+     - 8:0 waiters a line may have (0 to 256). A change applies to the next park. A
+       value above 256 acts as 256, the size of the waiter store.
    * - 0x040 to 0x04C
      - ``CREDIT_LIMIT0`` to ``CREDIT_LIMIT3``
      - RW
      - 0x00202020
-     - 7:0 VC0, 15:8 VC1, 23:16 VC2 pool limits of link N. A change applies to the
-       next return.
+     - 7:0 VC0, 15:8 VC1, 23:16 VC2 credit limits of link N: the flits of each VC
+       that may be outstanding, the partner's buffer count. A change applies from the
+       next grant.
    * - 0x050 to 0x05C
      - ``REGION0`` to ``REGION3``
      - RW
@@ -525,9 +552,10 @@ Resets
    ``rst_n`` rises, a drain of 128 cycles follows, in which ``reqN_ready`` stays low and
    every response and credit return is dropped without being counted, so a response
    or credit sent before the reset can never match a new entry or overrun a partner.
-   Register accesses are served during the drain. A link partner must return its
-   whole buffer, one credit a VC a cycle, once the drain has ended (``STATUS.drain``
-   clear). The first request can be accepted no later than 136
+   Register accesses are served during the drain. The drain outlasts the partners'
+   longest answer, so every flit sent before the reset has had its credit returned,
+   and dropped, before a new flit can be granted; the partner needs no reset of its
+   own and sends nothing at the end of the drain. The first request can be accepted no later than 136
    cycles after the first edge at which ``rst_n`` is sampled high. A register access
    that was waiting during the reset is served after it.
 
@@ -543,8 +571,7 @@ Link partner model of the sustained workload
 
 The workload and latency runs use this partner on every link.
 
-- At the end of the drain after ``rst_n``, it returns its buffer of 32 credits a VC, one
-  credit a VC a cycle.
+- It has a buffer of 32 flits a VC, the default limit, and sends no initial credits.
 - It returns each flit's credit 4 cycles after the flit.
 - A quarter of the requests expect snoop responses, with a count of 1 to 3. Their
   responses arrive on the response channels between 4 and 16 cycles after the flit,

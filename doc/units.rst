@@ -141,7 +141,9 @@ Region v occupies queue addresses from the sum of the sizes below it. A flit is
 written into the memory through the staging buffer, one a cycle. A flit whose VC has
 nothing queued or in flight goes from the staging buffer to the arbiter by the bypass
 and is never written. The arbiter takes the credit before the memory read, so the
-read pipeline carries only granted flits.
+read pipeline carries only granted flits. Each VC's credit count holds the flits
+granted and not yet returned, and the VC can be granted while the count is below its
+``credit_limit``.
 
 Register port
 -------------
@@ -196,4 +198,6 @@ read goes ahead of a park write, which waits in the two-entry write buffer. One
 hand-off read is made a cycle. A park waits at lookup while the write buffer is full.
 A hand-off read of a slot with a buffered write takes the newest buffered write of
 that slot. Credit returns are dropped before they reach the link queues while
-``rst_n`` is low and during the drain.
+``rst_n`` is low and during the drain. After a fatal error the response unit passes
+no response on, and the conflict table selects no release or hand-off, until
+``rst_n``.

@@ -7,6 +7,7 @@ module conflict_table
   input  logic                                         clk,
   input  logic                                         rst_n,
   input  logic                                         scan_en,
+  input  logic                                         halt,
 
   // LOOKUP LANES
   input  logic [LANES-1:0]                             head_valid,
@@ -460,6 +461,8 @@ module conflict_table
   end
 
   // RELEASE SELECTION
+  // After a fatal error no release or hand-off is started.
+  logic [CT_ENTRIES-1:0] release_candidate;
   logic [CT_ENTRIES-1:0] handoff_select;
   logic                  handoff_any;
   logic [CT_ENTRIES-1:0] slot0_select;
@@ -468,7 +471,7 @@ module conflict_table
   release_select #(
     .CT_ENTRIES (CT_ENTRIES)
   ) u_release (
-    .pending        (entry_pending),
+    .pending        (release_candidate),
     .has_waiters    (entry_has_waiters),
     .slot_ready     (slot_ready),
     .handoff_select (handoff_select),
@@ -478,6 +481,7 @@ module conflict_table
     .slot1_select   (slot1_select)
   );
 
+  assign release_candidate = entry_pending & {CT_ENTRIES{~halt}};
   assign entry_pop = handoff_select;
   assign release_valid[0] = |slot0_select;
   assign release_valid[1] = |slot1_select;

@@ -1,4 +1,4 @@
-// Credit pool of one VC, filled by returns up to its limit.
+// Credits of one VC: flits granted and not yet returned, against the limit.
 module credit_pool (
   input  logic       clk,
   input  logic       rst_n,
@@ -8,37 +8,26 @@ module credit_pool (
   output logic       available
 );
 
-  logic       returned;  // port bit, registered
-  logic [7:0] count;
+  logic       returned;     // port bit, registered
+  logic [7:0] outstanding;  // granted flits whose credit has not come back
 
-  // A return is kept only if the pool after this cycle's take stays within
-  // the limit. Above a lowered limit the pool therefore falls with every take.
-  logic [7:0] count_up;
-  logic [7:0] count_down;
-  logic       below_limit;
-  logic       within_limit;
-
-  assign count_up = count + 8'd1;
-  assign count_down = count - 8'd1;
-  assign below_limit = (count < limit);
-  assign within_limit = (count <= limit);
-
+  // A grant counts up and a return counts down. A return in the cycle of a
+  // grant cancels it, and a return with nothing outstanding is dropped. The
+  // limit is read at each grant only, so a changed limit loses no credit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       returned <= 1'b0;
-      count <= '0;
+      outstanding <= '0;
     end else begin
       returned <= credit_return;
-      if (take) begin
-        if (!(returned && within_limit)) begin
-          count <= count_down;
-        end
-      end else if (returned && below_limit) begin
-        count <= count_up;
+      if (take && !returned) begin
+        outstanding <= outstanding + 8'd1;
+      end else if (!take && returned && (outstanding != 8'd0)) begin
+        outstanding <= outstanding - 8'd1;
       end
     end
   end
 
-  assign available = (count != '0);
+  assign available = (outstanding < limit);
 
 endmodule

@@ -6,6 +6,7 @@ module response_rx
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         halt,
   input  logic [RESPONSE_CHANNELS-1:0]                 rsp_valid,
   input  logic [RESPONSE_CHANNELS-1:0][RSP_GEN:0]      rsp_data,
   output logic [RESPONSE_CHANNELS-1:0]                 response_valid,
@@ -50,7 +51,9 @@ module response_rx
 
   // ENTRY DECODE
   // An index at or above CT_ENTRIES selects nothing and is counted as an error.
-  assign response_valid = sampled_valid & {RESPONSE_CHANNELS{~draining}};
+  // After a fatal error no response is matched or counted, since one that
+  // answers a poisoned flit can carry another entry's index.
+  assign response_valid = sampled_valid & {RESPONSE_CHANNELS{~draining & ~halt}};
 
   always_comb begin
     for (int channel = 0; channel < RESPONSE_CHANNELS; channel++) begin

@@ -258,6 +258,7 @@ module soldotna #(
     .clk                   (clk),
     .rst_n                 (rst_ct_n),
     .scan_en               (scan_en),
+    .halt                  (fatal),
     .head_valid            (head_valid),
     .head_address          (head_address),
     .head_load             (head_load),
@@ -346,8 +347,8 @@ module soldotna #(
   logic [LINKS-1:0][1:0]   link_vc;
   logic [LINKS-1:0][111:0] link_data;
 
-  // Returns during the drain are dropped, because the partner returns its whole
-  // buffer once the drain ends and a pool must not count a credit twice.
+  // Returns during the drain are dropped: they answer flits sent before the
+  // reset, which the cleared outstanding counts no longer hold.
   assign credit_return = draining ? '0 : {crd3_return, crd2_return, crd1_return, crd0_return};
 
   for (genvar link = 0; link < LINKS; link++) begin : g_inject
@@ -513,6 +514,7 @@ module soldotna #(
   ) u_rsp (
     .clk                 (clk),
     .rst_n               (rst_rsp_n),
+    .halt                (fatal),
     .rsp_valid           ({rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid}),
     .rsp_data            ({rsp3_data[RSP_GEN:0], rsp2_data[RSP_GEN:0], rsp1_data[RSP_GEN:0], rsp0_data[RSP_GEN:0]}),
     .response_valid      (response_valid),
