@@ -169,7 +169,7 @@ the testbench's, named as the bench selects them, and model cases are in
        drain, so the block holds one credit more than the partner has buffers.
      - high
      - Credit returns are dropped during the drain as well as during the reset.
-     - message model, ``model_drain_credits``
+     - message model, ``model_drain_return``
 
    * - F1
      - Port 0's lookup register is held by the cap on line X, and request B to line W
@@ -192,7 +192,8 @@ the testbench's, named as the bench selects them, and model cases are in
      - Credits are counted on this side: flits granted and not yet returned, against
        the limit, cleared by ``rst_n``. The partner sends no initial credits. Returns
        during the reset and the drain are still dropped (R9, M4).
-     - ``credits``, ``core_reset``, message model
+     - ``credits``, ``core_reset``, message model (``model_core_reset_credits``,
+       ``model_lowered_limit_credits``)
    * - S2
      - Port 0's lookup is held at the cap with A (line X) behind it in its buffer, and
        port 1 then accepts B for line X. B compares only with the other lookup

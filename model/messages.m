@@ -4,7 +4,7 @@ const
   SLOT_COUNT: 1;
   VC_COUNT: 2;
   REGION_DEPTH: 1;
-  CREDIT_LIMIT: 1;      -- also the partner's buffer a VC
+  BUFFER_SIZE: 2;       -- largest partner buffer, VC 0
   WAITER_CAP: 1;
   SNOOP_LIMIT: 2;
   LOOKUP_DEPTH: 2;      -- one lookup register a port
@@ -17,8 +17,7 @@ type
   Vc: 0..VC_COUNT-1;
   Generation: 0..1;
   Snoops: 0..SNOOP_LIMIT;
-  Credits: 0..CREDIT_LIMIT;
-  FlitCode: 0..ENTRY_COUNT*2*(SNOOP_LIMIT+1);
+  Credits: 0..BUFFER_SIZE;
 
   Phase: enum { DRAIN, RUN };
   EntryState: enum { FREE, QUEUED, ISSUED };
@@ -49,13 +48,6 @@ type
     entries: array [0..REGION_DEPTH-1] of Entry;
   end;
 
-  Flit: record
-    valid: boolean;
-    entry: Entry;
-    generation: Generation;
-    snoops: Snoops;
-  end;
-
   Order: record
     count: 0..TAG_COUNT;
     tags: array [0..TAG_COUNT-1] of Tag;
@@ -76,13 +68,14 @@ var
   table: array [Entry] of TableEntry;
   waiter: array [Slot] of Waiter;
   region: array [Vc] of Region;
-  pool: array [Vc] of Credits;
+  outstanding: array [Vc] of Credits;
+  limit: array [Vc] of Credits;
   linkHeld: array [Line] of boolean;
 
   -- LINK PARTNER
-  partner: array [Vc] of Flit;
-  responses: array [Entry] of array [Generation] of Snoops;
+  held: array [Vc] of Credits;
   returns: array [Vc] of Credits;
+  responses: array [Entry] of array [Generation] of Snoops;
 
 -- FUNCTIONS
 
@@ -118,9 +111,18 @@ begin
   end;
 end;
 
+-- The partner's buffer of a VC, which is also its default limit.
+function BufferOf(v: Vc): Credits;
+begin
+  if v = 0 then
+    return BUFFER_SIZE;
+  end;
+  return 1;
+end;
+
 function PartnerIdle(): boolean;
 begin
-  return (forall v: Vc do !partner[v].valid & returns[v] = 0 end)
+  return (forall v: Vc do held[v] = 0 & returns[v] = 0 end)
        & (forall e: Entry do forall g: Generation do responses[e][g] = 0 end end);
 end;
 
@@ -172,22 +174,16 @@ begin
 end;
 
 -- RESET STATE
--- Every start state is the moment rst_n rises. The block is at its defaults and the
--- partner may still hold any traffic from before the reset: a flit in its buffer or
--- a credit on its way back, and any responses. The empty case is power-on.
+-- Every start state is the moment rst_n rises. The block is at its defaults, and the
+-- partner, which is not reset with it, may still hold flits from before the reset,
+-- have their credits on the way back and owe any responses. The idle partner is
+-- power-on. Accepted requests are discarded, so the cache starts empty too.
 
-ruleset flit0: FlitCode; flit1: FlitCode; credit0: Credits; credit1: Credits;
+ruleset held0: Credits; held1: Credits; return0: Credits; return1: Credits;
         response00: Snoops; response01: Snoops; response10: Snoops; response11: Snoops do
   startstate "drain after rst_n"
-  var
-    code: array [Vc] of FlitCode;
-    credit: array [Vc] of Credits;
   begin
     phase := DRAIN;
-    code[0] := flit0;
-    code[1] := flit1;
-    credit[0] := credit0;
-    credit[1] := credit1;
 
     for t: Tag do
       sent[t] := false;
@@ -217,40 +213,20 @@ ruleset flit0: FlitCode; flit1: FlitCode; credit0: Credits; credit1: Credits;
     for v: Vc do
       region[v].count := 0;
       undefine region[v].entries;
-      pool[v] := 0;
-      if code[v] = 0 then
-        partner[v].valid := false;
-        undefine partner[v].entry;
-        undefine partner[v].generation;
-        undefine partner[v].snoops;
-        returns[v] := credit[v];
-      else
-        partner[v].valid := true;
-        partner[v].entry := (code[v] - 1) / (2 * (SNOOP_LIMIT + 1));
-        partner[v].generation := ((code[v] - 1) / (SNOOP_LIMIT + 1)) % 2;
-        partner[v].snoops := (code[v] - 1) % (SNOOP_LIMIT + 1);
-        returns[v] := 0;
-      end;
+      outstanding[v] := 0;
+      limit[v] := BufferOf(v);
     end;
+
+    -- a buffer never holds more than its size, with or without returns
+    held[0] := held0;
+    held[1] := (held1 > BufferOf(1)) ? BufferOf(1) : held1;
+    returns[0] := (held[0] + return0 > BufferOf(0)) ? BufferOf(0) - held[0] : return0;
+    returns[1] := (held[1] + return1 > BufferOf(1)) ? BufferOf(1) - held[1] : return1;
 
     responses[0][0] := response00;
     responses[0][1] := response01;
     responses[1][0] := response10;
     responses[1][1] := response11;
-
-    -- a flit still in the partner's buffer has sent no response yet
-    for v: Vc do
-      if partner[v].valid then
-        responses[partner[v].entry][partner[v].generation] := 0;
-      end;
-    end;
-    if partner[0].valid & partner[1].valid
-       & partner[0].entry = partner[1].entry & partner[0].generation = partner[1].generation then
-      partner[1].valid := false;
-      undefine partner[1].entry;
-      undefine partner[1].generation;
-      undefine partner[1].snoops;
-    end;
   end;
 end;
 
@@ -261,10 +237,17 @@ rule "drain ends"
 ==>
 begin
   phase := RUN;
+end;
 
-  -- the partner returns its whole buffer once the drain is over
-  for v: Vc do
-    returns[v] := CREDIT_LIMIT;
+-- REGISTER PORT
+-- Only VC 0 has its limit rewritten, to bound the states. VC 1 keeps its default.
+
+ruleset value: Credits do
+  rule "limit write"
+    limit[0] != value
+  ==>
+  begin
+    limit[0] := value;
   end;
 end;
 
@@ -337,7 +320,7 @@ end;
 
 ruleset v: Vc do
   rule "flit leaves"
-    region[v].count > 0 & pool[v] > 0
+    region[v].count > 0 & outstanding[v] < limit[v]
   ==>
   var
     e: Entry;
@@ -347,36 +330,26 @@ ruleset v: Vc do
     line := LineOf(table[e].request.tag);
     assert table[e].state = QUEUED "queued flit of an entry that is not queued";
     assert !linkHeld[line] "two requests of one line on the link";
-    assert !partner[v].valid "flit without a partner buffer";
+    assert held[v] < BufferOf(v) "flit without a partner buffer";
+    assert responses[e][table[e].generation] = 0 "responses of two requests on one entry";
     linkHeld[line] := true;
-    pool[v] := pool[v] - 1;
-    partner[v].valid := true;
-    partner[v].entry := e;
-    partner[v].generation := table[e].generation;
-    partner[v].snoops := table[e].request.snoops;
+    outstanding[v] := outstanding[v] + 1;
+    held[v] := held[v] + 1;
+    responses[e][table[e].generation] := table[e].request.snoops;
     table[e].state := ISSUED;
     Dequeue(v);
   end;
 end;
 
+-- Responses are on their way from the flit's arrival, so they may overtake or
+-- trail the credit.
 ruleset v: Vc do
-  rule "partner takes flit"
-    partner[v].valid
+  rule "partner frees a buffer"
+    held[v] > 0
   ==>
-  var
-    e: Entry;
-    g: Generation;
   begin
-    e := partner[v].entry;
-    g := partner[v].generation;
-    assert responses[e][g] + partner[v].snoops <= SNOOP_LIMIT "responses of two requests on one entry";
-    responses[e][g] := responses[e][g] + partner[v].snoops;
-    assert returns[v] < CREDIT_LIMIT "partner returns more credits than it was given";
+    held[v] := held[v] - 1;
     returns[v] := returns[v] + 1;
-    partner[v].valid := false;
-    undefine partner[v].entry;
-    undefine partner[v].generation;
-    undefine partner[v].snoops;
   end;
 end;
 
@@ -402,12 +375,11 @@ ruleset v: Vc do
   ==>
   begin
     returns[v] := returns[v] - 1;
-    -- returns from before the reset are dropped with the responses
     if phase = RUN then
-      if pool[v] < CREDIT_LIMIT then
-        pool[v] := pool[v] + 1;
+      if outstanding[v] > 0 then
+        outstanding[v] := outstanding[v] - 1;
       else
-        error "credit beyond the limit";
+        error "credit return with nothing outstanding";
       end;
     end;
   end;
@@ -456,10 +428,14 @@ invariant "one entry a line"
       -> LineOf(table[a].request.tag) != LineOf(table[b].request.tag)
   end end;
 
-invariant "credits are conserved"
-  phase = RUN -> forall v: Vc do
-    pool[v] + returns[v] + (partner[v].valid ? 1 : 0) = CREDIT_LIMIT
-  end;
+invariant "counts stay clear in the drain"
+  phase = DRAIN -> forall v: Vc do outstanding[v] = 0 end;
+
+invariant "every flit at the partner is counted"
+  phase = RUN -> forall v: Vc do held[v] + returns[v] <= outstanding[v] end;
+
+invariant "no credit is lost"
+  phase = RUN -> forall v: Vc do outstanding[v] <= held[v] + returns[v] end;
 
 invariant "queued entries are queued"
   forall v: Vc do forall p: 0..REGION_DEPTH-1 do
