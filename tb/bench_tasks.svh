@@ -150,9 +150,8 @@
       rst_n = 1'b1;
     endtask
 
-    // Intake opens and the partner has returned its buffer.
     task wait_for_intake();
-      wait_until_cycle(reset_high_cycle + FIRST_ACCEPT_CYCLES + PARTNER_CREDITS + 4);
+      wait_until_cycle(reset_high_cycle + FIRST_ACCEPT_CYCLES + 4);
     endtask
 
     // COUNTERS

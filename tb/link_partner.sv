@@ -2,7 +2,6 @@ module link_partner
   import soldotna_tb_pkg::*;
 (
   input  logic               clk,
-  input  logic               rst_n,
   input  wire  [3:0]         lnk_valid,
   input  wire  [3:0][1:0]    lnk_vc,
   input  wire  [3:0][111:0]  lnk_data,
@@ -14,16 +13,23 @@ module link_partner
   localparam int RING = 256;
 
   longint cycle;
-  int low_edges;
+  int errors;
 
-  // CREDIT STATE
-  edge_queue credit_due[LINKS][VCS];
-  int owed[LINKS][VCS];
-  int bonus[LINKS][VCS];
+  // BUFFER AND CREDIT STATE
+  // A flit stays in its VC buffer until it may leave, and its credit goes back
+  // in the cycle in which it leaves. Nothing is returned without a flit.
+  edge_queue leave_due[LINKS][VCS];
+  int ready_to_leave[LINKS][VCS];
+  int occupancy[LINKS][VCS];
+  int buffer_size[LINKS][VCS];
+  int buffer_next[LINKS][VCS];
+  longint buffer_next_edge[LINKS][VCS];
   bit hold[LINKS][VCS];
-  int initial_count[LINKS][VCS];
-  int initial_left[LINKS][VCS];
-  longint initial_start;
+  int allowance[LINKS][VCS];
+  int unbacked[LINKS][VCS];
+  longint returns_sent[LINKS][VCS];
+  longint flits_received[LINKS][VCS];
+  int leave_delay;
 
   // RESPONSE STATE
   bit slot_valid[RING][RESPONSE_CHANNELS];
@@ -34,23 +40,36 @@ module link_partner
   bit held_line[bit [45:0]];
   bit [6:0] held_response[bit [45:0]][$];
 
+  // POISONED FLITS
+  bit answer_poison;
+  longint poison_edge;
+  bit [111:0] poison_word;
+
   initial begin
     cycle = 0;
-    low_edges = 0;
-    initial_start = 0;
+    errors = 0;
+    leave_delay = 4;
     response_earliest = 4;
     response_latest = 16;
+    answer_poison = 1'b0;
+    poison_edge = 0;
+    poison_word = '0;
     crd_return = '0;
     rsp_valid = '0;
     rsp_data = '0;
     for (int l = 0; l < LINKS; l++) begin
       for (int v = 0; v < VCS; v++) begin
-        owed[l][v] = 0;
-        bonus[l][v] = 0;
+        leave_due[l][v] = new();
+        ready_to_leave[l][v] = 0;
+        occupancy[l][v] = 0;
+        buffer_size[l][v] = PARTNER_CREDITS;
+        buffer_next[l][v] = PARTNER_CREDITS;
+        buffer_next_edge[l][v] = 0;
         hold[l][v] = 1'b0;
-        initial_count[l][v] = PARTNER_CREDITS;
-        initial_left[l][v] = 0;
-        credit_due[l][v] = new();
+        allowance[l][v] = 0;
+        unbacked[l][v] = 0;
+        returns_sent[l][v] = 0;
+        flits_received[l][v] = 0;
       end
     end
     for (int s = 0; s < RING; s++) begin
@@ -58,21 +77,57 @@ module link_partner
     end
   end
 
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 6) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
   // TEST CONTROLS
   function automatic void hold_credits(int link, int vc);
     hold[link][vc] = 1'b1;
+    allowance[link][vc] = 0;
   endfunction
 
   function automatic void release_credits(int link, int vc);
     hold[link][vc] = 1'b0;
+    allowance[link][vc] = 0;
   endfunction
 
-  function automatic void give_credits(int link, int vc, int count);
-    bonus[link][vc] += count;
+  // Lets the given number of held flits leave, now or once they arrive.
+  function automatic void return_held(int link, int vc, int count);
+    allowance[link][vc] += count;
   endfunction
 
-  function automatic void drop_owed_credits(int link, int vc);
-    owed[link][vc] = 0;
+  // Returns that no flit stands behind, for the rule that drops them.
+  function automatic void return_unbacked(int link, int vc, int count);
+    unbacked[link][vc] += count;
+  endfunction
+
+  // Forgets every flit in the buffer without returning its credit.
+  function automatic void discard_buffer(int link, int vc);
+    occupancy[link][vc] = 0;
+    ready_to_leave[link][vc] = 0;
+    leave_due[link][vc].clear();
+  endfunction
+
+  // A larger buffer applies at once, a smaller one from the given edge on.
+  function automatic void set_buffer(int link, int vc, int size, longint from_edge);
+    if (size >= buffer_size[link][vc]) begin
+      buffer_size[link][vc] = size;
+      buffer_next_edge[link][vc] = 0;
+    end else begin
+      buffer_next[link][vc] = size;
+      buffer_next_edge[link][vc] = from_edge;
+    end
+  endfunction
+
+  function automatic bit idle_credits();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (occupancy[l][v] != 0 || unbacked[l][v] != 0) return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic void hold_responses(bit [45:0] address);
@@ -121,7 +176,7 @@ module link_partner
       end
       sample_edge++;
     end
-    $display("ERROR cycle %0d: link partner response ring is full", cycle);
+    fail("link partner response ring is full");
     return -1;
   endfunction
 
@@ -135,6 +190,7 @@ module link_partner
   endfunction
 
   // PARTNER CYCLE
+  // The partner has no reset of its own and keeps running through rst_n.
   always @(posedge clk) step();
 
   function automatic void step();
@@ -143,24 +199,13 @@ module link_partner
     cycle = cycle + 1;
     next_edge = cycle + 1;
 
-    // RESET
-    if (rst_n !== 1'b1) begin
-      low_edges++;
-      for (int l = 0; l < LINKS; l++) begin
-        for (int v = 0; v < VCS; v++) begin
-          owed[l][v] = 0;
-          bonus[l][v] = 0;
-          hold[l][v] = 1'b0;
-          initial_left[l][v] = 0;
+    // BUFFER SIZES
+    for (int l = 0; l < LINKS; l++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (buffer_next_edge[l][v] != 0 && cycle >= buffer_next_edge[l][v]) begin
+          buffer_size[l][v] = buffer_next[l][v];
+          buffer_next_edge[l][v] = 0;
         end
-      end
-      held_line.delete();
-      held_response.delete();
-    end else if (low_edges > 0) begin
-      low_edges = 0;
-      initial_start = cycle + DRAIN_CYCLES + 2;
-      for (int l = 0; l < LINKS; l++) begin
-        for (int v = 0; v < VCS; v++) initial_left[l][v] = initial_count[l][v];
       end
     end
 
@@ -172,8 +217,23 @@ module link_partner
         int vc = (lnk_vc[l] == 2'd3) ? 2 : int'(lnk_vc[l]);
         int count = word[111:109];
         bit [6:0] key = word[62:56];
-        credit_due[l][vc].push(cycle + 4);
-        if (count > 0 && !word[63] && !manual_line.exists(address)) begin
+        occupancy[l][vc]++;
+        flits_received[l][vc]++;
+        if (occupancy[l][vc] > buffer_size[l][vc]) begin
+          fail($sformatf("link %0d VC %0d flit overruns the partner buffer: %0d flits in a buffer of %0d",
+                         l, vc, occupancy[l][vc], buffer_size[l][vc]));
+        end
+        leave_due[l][vc].push(cycle + leave_delay);
+        if (word[63]) begin
+          poison_edge = cycle;
+          poison_word = word;
+          if (answer_poison) begin
+            for (int k = 0; k < ((count > 0) ? count : 1); k++) begin
+              slot_valid[int'(next_edge % RING)][k % RESPONSE_CHANNELS] = 1'b1;
+              slot_word[int'(next_edge % RING)][k % RESPONSE_CHANNELS] = response_word(key[5:0], key[6], 25'($urandom));
+            end
+          end
+        end else if (count > 0 && !manual_line.exists(address)) begin
           if (held_line.exists(address)) begin
             for (int k = 0; k < count; k++) held_response[address].push_back(key);
           end else begin
@@ -190,20 +250,20 @@ module link_partner
     for (int l = 0; l < LINKS; l++) begin
       for (int v = 0; v < VCS; v++) begin
         bit give = 1'b0;
-        while (credit_due[l][v].size() > 0 && credit_due[l][v].front() <= next_edge) begin
-          credit_due[l][v].pop();
-          owed[l][v]++;
+        while (leave_due[l][v].size() > 0 && leave_due[l][v].front() <= next_edge) begin
+          leave_due[l][v].pop();
+          ready_to_leave[l][v]++;
         end
-        if (bonus[l][v] > 0) begin
-          bonus[l][v]--;
+        if (unbacked[l][v] > 0) begin
+          unbacked[l][v]--;
           give = 1'b1;
-        end else if (initial_left[l][v] > 0 && next_edge >= initial_start && rst_n === 1'b1) begin
-          initial_left[l][v]--;
-          give = 1'b1;
-        end else if (!hold[l][v] && owed[l][v] > 0) begin
-          owed[l][v]--;
+        end else if (ready_to_leave[l][v] > 0 && (!hold[l][v] || allowance[l][v] > 0)) begin
+          ready_to_leave[l][v]--;
+          occupancy[l][v]--;
+          if (hold[l][v]) allowance[l][v]--;
           give = 1'b1;
         end
+        if (give) returns_sent[l][v]++;
         crd_return[l][v] <= give;
       end
     end

@@ -92,15 +92,20 @@ package reference_model_pkg;
     int outstanding;
     int unissued;
 
-    // CREDIT POOLS
-    // A link may take a credit up to CREDIT_LAG cycles before its flit is seen, so returns are
-    // judged that late, against a pool that spends each credit as early as possible.
-    int pool[LINKS][VCS];
-    int limit_bound[LINKS][VCS];
+    // CREDITS
+    // Each link and VC counts the flits granted and not yet returned. A grant comes one
+    // to three cycles before its flit, so kept returns are bounded from both sides and a
+    // flit is judged against the fewest flits that can have been outstanding at its grant.
     edge_queue return_edges[LINKS][VCS];
     edge_queue flit_edges[LINKS][VCS];
-    longint credits_taken[LINKS][VCS];
-    longint flits_counted[LINKS][VCS];
+    edge_queue flit_limits[LINKS][VCS];
+    edge_queue flit_history[LINKS][VCS];
+    longint history_base[LINKS][VCS];
+    longint flits_judged[LINKS][VCS];
+    longint kept_min[LINKS][VCS];
+    longint kept_max[LINKS][VCS];
+    longint returns_dropped[LINKS][VCS];
+    int limit_bound[LINKS][VCS];
     int limit_final[LINKS][VCS];
     longint limit_settle[LINKS][VCS];
 
@@ -138,6 +143,8 @@ package reference_model_pkg;
         for (int v = 0; v < VCS; v++) begin
           return_edges[l][v] = new();
           flit_edges[l][v] = new();
+          flit_limits[l][v] = new();
+          flit_history[l][v] = new();
         end
       end
       errors = 0;
@@ -168,12 +175,16 @@ package reference_model_pkg;
       unissued = 0;
       for (int l = 0; l < LINKS; l++) begin
         for (int v = 0; v < VCS; v++) begin
-          pool[l][v] = 0;
           limit_bound[l][v] = PARTNER_CREDITS;
           return_edges[l][v].clear();
           flit_edges[l][v].clear();
-          credits_taken[l][v] = 0;
-          flits_counted[l][v] = 0;
+          flit_limits[l][v].clear();
+          flit_history[l][v].clear();
+          history_base[l][v] = 0;
+          flits_judged[l][v] = 0;
+          kept_min[l][v] = 0;
+          kept_max[l][v] = 0;
+          returns_dropped[l][v] = 0;
           limit_final[l][v] = PARTNER_CREDITS;
           limit_settle[l][v] = 0;
         end
@@ -237,10 +248,13 @@ package reference_model_pkg;
     endfunction
 
     // SNOOP RESPONSES
+    // After a fatal error every response sampled after the poisoned flit is dropped
+    // without being counted.
     function void response(int channel, bit [31:0] word, longint now);
       int index = word[5:0];
       bit generation = word[6];
       request_record owner;
+      if (fatal && now > fatal_cycle) return;
       if (index >= ct_entries) begin
         protocol_errors++;
         return;
@@ -259,10 +273,45 @@ package reference_model_pkg;
       return_edges[link][vc].push(now);
     endfunction
 
-    // A limit write may still be crossing while returns of the last few edges are judged.
+    // A limit write may still be crossing while the flits of the last few edges are judged.
     function void limit_written(int link, int vc, int value, longint now);
       limit_final[link][vc] = value;
-      limit_settle[link][vc] = now + CREDIT_LAG + 2;
+      limit_settle[link][vc] = now + 2;
+    endfunction
+
+    function longint flits_up_to(int link, int vc, longint last_edge);
+      longint count = history_base[link][vc];
+      for (int k = 0; k < flit_history[link][vc].size(); k++) begin
+        if (flit_history[link][vc].items[k] > last_edge) break;
+        count++;
+      end
+      return count;
+    endfunction
+
+    // A return sampled at edge R meets every grant made up to R: those of flits seen up
+    // to R + 1 for certain, and those of flits seen up to R + 4 at most. The last edge
+    // allows for the port register in front of the count.
+    function void judge_return(int link, int vc, longint return_edge);
+      longint fewest = flits_up_to(link, vc, return_edge + 1) - kept_max[link][vc];
+      longint most = flits_up_to(link, vc, return_edge + 4) - kept_min[link][vc];
+      if (fewest >= 1) begin
+        kept_min[link][vc]++;
+        kept_max[link][vc]++;
+      end else if (most >= 1) begin
+        kept_max[link][vc]++;
+      end else begin
+        returns_dropped[link][vc]++;
+      end
+    endfunction
+
+    // The flit's grant came at edge F - 1 at the latest, so only returns up to F - 2 count.
+    function void judge_flit(int link, int vc, int limit);
+      longint at_grant = flits_judged[link][vc] - kept_max[link][vc];
+      flits_judged[link][vc]++;
+      if (at_grant >= limit) begin
+        fail($sformatf("link %0d sent VC %0d flit %0d with at least %0d flits outstanding against a limit of %0d",
+                       link, vc, flits_judged[link][vc], at_grant, limit));
+      end
     endfunction
 
     // Runs once an edge after the returns and flits of that edge are recorded.
@@ -274,21 +323,23 @@ package reference_model_pkg;
             limit_bound[l][v] = limit_final[l][v];
             limit_settle[l][v] = 0;
           end
-          while (return_edges[l][v].size() > 0 && return_edges[l][v].front() <= judged) begin
-            return_edges[l][v].pop();
-            if (pool[l][v] < limit_bound[l][v]) begin
-              pool[l][v]++;
-              credits_taken[l][v]++;
+          forever begin
+            longint next_return = (return_edges[l][v].size() > 0) ? return_edges[l][v].front() : 64'h7FFF_FFFF_FFFF_FFFF;
+            longint next_flit = (flit_edges[l][v].size() > 0) ? flit_edges[l][v].front() - 2 : 64'h7FFF_FFFF_FFFF_FFFF;
+            if (next_return <= judged && next_return <= next_flit) begin
+              return_edges[l][v].pop();
+              judge_return(l, v, next_return);
+            end else if (next_flit <= judged) begin
+              flit_edges[l][v].pop();
+              judge_flit(l, v, int'(flit_limits[l][v].front()));
+              flit_limits[l][v].pop();
+            end else begin
+              break;
             end
           end
-          while (flit_edges[l][v].size() > 0 && flit_edges[l][v].front() - 1 <= judged) begin
-            flit_edges[l][v].pop();
-            flits_counted[l][v]++;
-            if (flits_counted[l][v] > credits_taken[l][v]) begin
-              fail($sformatf("link %0d sent VC %0d flit %0d with only %0d credits taken before it", l, v,
-                             flits_counted[l][v], credits_taken[l][v]));
-              credits_taken[l][v] = flits_counted[l][v];
-            end
+          while (flit_history[l][v].size() > 0 && flit_history[l][v].front() <= judged) begin
+            flit_history[l][v].pop();
+            history_base[l][v]++;
           end
         end
       end
@@ -307,8 +358,9 @@ package reference_model_pkg;
         fail($sformatf("link %0d sent a flit on VC 3", link));
         return;
       end
-      pool[link][vc]--;
       flit_edges[link][vc].push(now);
+      flit_limits[link][vc].push(limit_bound[link][vc]);
+      flit_history[link][vc].push(now);
       issued[link]++;
 
       if (word[63]) begin
@@ -405,6 +457,9 @@ package reference_model_pkg;
       request_record request = tag_owner[tag];
       string name = $sformatf("release slot %0d tag %0d", slot, tag);
       request_record next;
+      if (fatal && now >= fatal_cycle + 2) begin
+        fail($sformatf("%s sampled %0d cycles after the poisoned flit", name, now - fatal_cycle));
+      end
       if (request == null) begin
         fail($sformatf("%s has no outstanding request", name));
         return;

@@ -69,6 +69,7 @@
           int new_limit = next_value[8 * v +: 8];
           model.limit_bound[l][v] = (new_limit > now_limit) ? new_limit : now_limit;
           model.limit_settle[l][v] = 0;
+          partner.set_buffer(l, v, model.limit_bound[l][v], 0);
         end
       end
       if (word_address == REG_CONTROL) intake_settle_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -83,7 +84,10 @@
       end
       if (known && word_address >= REG_CREDIT_LIMIT0 && word_address <= REG_CREDIT_LIMIT0 + 12) begin
         int l = (word_address - REG_CREDIT_LIMIT0) / 4;
-        for (int v = 0; v < VCS; v++) model.limit_written(l, v, next_value[8 * v +: 8], cycle);
+        for (int v = 0; v < VCS; v++) begin
+          model.limit_written(l, v, next_value[8 * v +: 8], cycle);
+          partner.set_buffer(l, v, next_value[8 * v +: 8], cycle + 4);
+        end
       end
       if (word_address == REG_CONTROL) begin
         intake_enabled = next_value[0];

@@ -104,7 +104,6 @@ module soldotna_tb;
 
   link_partner partner (
     .clk        (clk),
-    .rst_n      (rst_n),
     .lnk_valid  (lnk_valid),
     .lnk_vc     (lnk_vc),
     .lnk_data   (lnk_data),
@@ -200,10 +199,10 @@ module soldotna_tb;
     finished = 1'b1;
     $display("cycles %0d, accepted %0d, released %0d, protocol errors %0d", cycle, model.accepted,
              model.released, model.protocol_errors);
-    if (model.errors == 0) begin
+    if (model.errors == 0 && partner.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors", model.errors);
+      $display("%0d errors", model.errors + partner.errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -239,7 +238,7 @@ module soldotna_tb;
     end
 
     drive_requests(accepted);
-    if (model.errors >= model.error_limit) finish_run();
+    if (model.errors + partner.errors >= model.error_limit) finish_run();
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog expired in test %s", test_name));
       model.report_outstanding(8);
@@ -330,7 +329,7 @@ module soldotna_tb;
     for (int l = 0; l < LINKS; l++) begin
       for (int v = 0; v < VCS; v++) begin
         if (crd_return[l][v] === 1'b1) begin
-          if (trace) $display("trace %0d credit link %0d vc %0d pool %0d", cycle, l, v, model.pool[l][v]);
+          if (trace) $display("trace %0d credit link %0d vc %0d partner holds %0d", cycle, l, v, partner.occupancy[l][v]);
           model.credit_return(l, v, cycle);
         end
       end

@@ -38,7 +38,7 @@
       longint response_edge;
       bit [31:0] occupancy;
 
-      partner.give_credits(link, head_vc, 1);
+      partner.return_held(link, head_vc, 1);
       open_line(link, head_vc, 1, line, head);
       waiter = new_request(line, waiter_vc, 0);
       send(0, waiter);
@@ -66,9 +66,9 @@
         fail($sformatf("OCCUPANCY reads %h after a slot race on link %0d VC %0d at offset %0d", occupancy, link,
                        waiter_vc, offset));
       end
-      partner.give_credits(link, waiter_vc, region + 2);
-      partner.give_credits(link, head_vc, 3);
-      partner.give_credits(link, other_vc, 3);
+      partner.return_held(link, waiter_vc, region + 2);
+      partner.return_held(link, head_vc, 3);
+      partner.return_held(link, other_vc, 3);
       wait_released(waiter);
       foreach (late[p]) wait_released(late[p]);
       foreach (batch[k]) wait_released(batch[k]);
@@ -147,7 +147,7 @@
         for (int v = 0; v < VCS; v++) begin
           int held_vc = (v + 1) % VCS;
           request_record sentinel;
-          empty_pool(l, held_vc);
+          block_vc(l, held_vc);
           sentinel = new_request(address_for_link(l), held_vc, 0);
           send(0, sentinel);
           wait_accepted(sentinel);
@@ -157,16 +157,16 @@
             send(k % 2, batch[k]);
           end
           foreach (batch[k]) wait_released(batch[k]);
-          empty_pool(l, v);
+          block_vc(l, v);
           queue_requests(l, v, 8, batch);
           for (int k = 0; k < 2; k++) send(k % 2, new_request(address_for_link(l), v, 0));
           wait_cycles(40);
           check_occupancy(9, 0, $sformatf("with a region of eight on link %0d VC %0d", l, v));
-          partner.give_credits(l, v, 10);
-          partner.give_credits(l, held_vc, 1);
+          partner.return_held(l, v, 10);
+          partner.return_held(l, held_vc, 1);
           wait_quiescent();
-          refill_pool(l, v);
-          refill_pool(l, held_vc);
+          unblock_vc(l, v);
+          unblock_vc(l, held_vc);
         end
         reg_write(REG_REGION0 + 16'(4 * l), DEFAULT_REGION);
       end
@@ -176,7 +176,7 @@
       // ones, or ten, so that all three take a slot in one cycle. The neighbouring
       // regions of three are full, so a slot taken twice overwrites a queued flit.
       for (int l = 0; l < LINKS; l++) begin
-        for (int v = 0; v < VCS; v++) empty_pool(l, v);
+        for (int v = 0; v < VCS; v++) block_vc(l, v);
         for (int w = 0; w < VCS; w++) begin
           foreach (race_regions[r]) begin
             bit [31:0] region = 32'h0003_0303;
@@ -186,7 +186,99 @@
           end
         end
         reg_write(REG_REGION0 + 16'(4 * l), DEFAULT_REGION);
-        for (int v = 0; v < VCS; v++) refill_pool(l, v);
+        for (int v = 0; v < VCS; v++) unblock_vc(l, v);
+      end
+
+      // THE LAST TWO FREE ENTRIES
+      // All other entries are held, and both ports offer new lines at one edge after one
+      // to four idle cycles, then again with one entry free. Two requests in flight must
+      // never carry one entry index.
+      lines.delete();
+      heads.delete();
+      for (int h = 0; h < model.ct_entries - 2; h++) begin
+        lines.push_back(address_for_link(h % LINKS));
+        partner.manual_responses(lines[h]);
+        heads.push_back(new_request(lines[h], h % VCS, 1));
+        send(h % 2, heads[h]);
+      end
+      foreach (heads[h]) wait_issued(heads[h]);
+      for (int idle = 1; idle <= 4; idle++) begin
+        request_record pair[4];
+        longint offer_edge;
+        for (int k = 0; k < 4; k++) begin
+          pair[k] = new_request(address_for_link((idle + k) % LINKS), k % VCS, 1);
+          partner.manual_responses(pair[k].address);
+        end
+        wait_cycles(idle);
+        offer_edge = cycle + 3;
+        offer_at(0, pair[0], offer_edge);
+        offer_at(1, pair[1], offer_edge);
+        wait_issued(pair[0]);
+        wait_issued(pair[1]);
+        respond(pair[0], 0, cycle + 4);
+        wait_released(pair[0]);
+        wait_cycles(idle);
+        offer_edge = cycle + 3;
+        offer_at(0, pair[2], offer_edge);
+        offer_at(1, pair[3], offer_edge);
+        wait_issued(pair[2]);
+        wait_cycles(20);
+        if (pair[3].issued) fail("a request took an entry while every entry was in flight");
+        respond(pair[1], 0, cycle + 4);
+        wait_issued(pair[3]);
+        respond(pair[2], 1, cycle + 4);
+        respond(pair[3], 2, cycle + 4);
+        wait_released(pair[2]);
+        wait_released(pair[3]);
+        for (int k = 0; k < 4; k++) partner.automatic_responses(pair[k].address);
+      end
+      foreach (heads[h]) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
+      wait_quiescent();
+      foreach (lines[h]) partner.automatic_responses(lines[h]);
+
+      // DISTINCT LINES TO ONE LINK WHILE HAND-OFFS ARRIVE THERE
+      // Both ports send new lines of link 0 for well over twenty cycles while six hot
+      // lines of link 0 hand off three waiters each. In the second round VC 1 is stopped
+      // by its limit, so its flits go through the memory. Every request must get exactly
+      // one flit and one release.
+      for (int round = 0; round < 2; round++) begin
+        request_record burst[$];
+        request_record waiters[$];
+        longint first_edge;
+        lines.delete();
+        heads.delete();
+        for (int h = 0; h < 6; h++) begin
+          lines.push_back(address_for_link(0));
+          partner.manual_responses(lines[h]);
+          heads.push_back(new_request(lines[h], h % VCS, 1));
+          send(h % 2, heads[h]);
+        end
+        foreach (heads[h]) wait_issued(heads[h]);
+        if (round == 1) reg_write(REG_CREDIT_LIMIT0, 32'h0020_0020);
+        for (int k = 0; k < 18; k++) begin
+          waiters.push_back(new_request(lines[k % 6], (k + 1) % VCS, 0));
+          send(k % 2, waiters[k]);
+        end
+        wait_all_accepted();
+        wait_cycles(20);
+        for (int k = 0; k < 80; k++) begin
+          burst.push_back(new_request(address_for_link(0), k % VCS, partner_count()));
+          send(k % 2, burst[k]);
+        end
+        first_edge = cycle + 6;
+        foreach (heads[h]) respond(heads[h], h % RESPONSE_CHANNELS, first_edge + 3 * h);
+        if (round == 1) begin
+          wait_cycles(60);
+          reg_write(REG_CREDIT_LIMIT0, DEFAULT_CREDIT_LIMIT);
+        end
+        foreach (burst[k]) wait_released(burst[k]);
+        foreach (waiters[k]) wait_released(waiters[k]);
+        if (burst[$].accept_cycle - burst[0].accept_cycle < 20) begin
+          fail($sformatf("link 0 burst lasted only %0d cycles", burst[$].accept_cycle - burst[0].accept_cycle));
+        end
+        foreach (lines[h]) partner.automatic_responses(lines[h]);
+        wait_quiescent();
+        check_counters($sformatf("after new lines and hand-offs on link 0, round %0d", round));
       end
 
       wait_quiescent();

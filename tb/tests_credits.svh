@@ -1,19 +1,23 @@
-    // Uses up a full pool while the partner holds the returns, which it then forgets.
-    task empty_pool(int link, int vc);
+    // The partner holds its buffer full, so the VC has no credit until it lets flits go.
+    task block_vc(int link, int vc);
       request_record batch[$];
+      int limit = shadow[REG_CREDIT_LIMIT0 + 16'(4 * link)][8 * vc +: 8];
       partner.hold_credits(link, vc);
-      for (int k = 0; k < PARTNER_CREDITS; k++) begin
+      for (int k = 0; k < limit - partner.occupancy[link][vc]; k++) begin
         batch.push_back(new_request(address_for_link(link), vc, 0));
         send(k % 2, batch[k]);
       end
       foreach (batch[k]) wait_released(batch[k]);
       wait_cycles(8);
-      partner.drop_owed_credits(link, vc);
     endtask
 
-    function void refill_pool(int link, int vc);
+    function void unblock_vc(int link, int vc);
       partner.release_credits(link, vc);
-      partner.give_credits(link, vc, PARTNER_CREDITS);
+    endfunction
+
+    // Lets every flit now in the buffer go, and holds those that come later.
+    function void return_buffer(int link, int vc);
+      partner.return_held(link, vc, partner.occupancy[link][vc] - partner.allowance[link][vc]);
     endfunction
 
     function int issued_count(request_record batch[$]);
@@ -57,6 +61,43 @@
       end
     endfunction
 
+    // With the partner holding every credit, each link and VC must send exactly its limit.
+    task every_vc_to_limit(string when);
+      request_record batch[$];
+      request_record extra[$];
+      for (int l = 0; l < LINKS; l++) begin
+        for (int v = 0; v < VCS; v++) partner.hold_credits(l, v);
+      end
+      for (int k = 0; k < PARTNER_CREDITS; k++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          for (int v = 0; v < VCS; v++) begin
+            batch.push_back(new_request(address_for_link(l), v, 0));
+            send(batch.size() % 2, batch[$]);
+          end
+        end
+      end
+      foreach (batch[k]) wait_released(batch[k]);
+      for (int l = 0; l < LINKS; l++) begin
+        for (int v = 0; v < VCS; v++) begin
+          extra.push_back(new_request(address_for_link(l), v, 0));
+          send(extra.size() % 2, extra[$]);
+        end
+      end
+      wait_all_accepted();
+      wait_cycles(60);
+      expect_issued(extra, 0, $sformatf("one flit past the limit on every VC %s", when));
+      for (int l = 0; l < LINKS; l++) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (partner.occupancy[l][v] != PARTNER_CREDITS) begin
+            fail($sformatf("link %0d VC %0d partner holds %0d flits %s, expected %0d", l, v,
+                           partner.occupancy[l][v], when, PARTNER_CREDITS));
+          end
+          unblock_vc(l, v);
+        end
+      end
+      foreach (extra[k]) wait_released(extra[k]);
+    endtask
+
     task test_credits();
       request_record batch[$];
       request_record extra[$];
@@ -67,35 +108,45 @@
       request_record blocked;
       bit [45:0] line;
       int limits_tried[2] = '{3, 5};
+      longint returns = 0;
+      longint stopped_flits;
 
       watchdog_cycles = 90000;
       start_run();
       model.log_flits = 1'b1;
 
+      // POWER-UP WITHOUT ANY CREDIT FROM THE PARTNER
+      for (int l = 0; l < LINKS; l++) begin
+        for (int v = 0; v < VCS; v++) returns += partner.returns_sent[l][v];
+      end
+      if (returns != 0) fail($sformatf("partner returned %0d credits before any flit", returns));
+      every_vc_to_limit("after power-up");
+      wait_quiescent();
+
       // ONE VC ALONE, QUEUE FILLED BEFORE THE CREDITS
-      empty_pool(0, 0);
+      block_vc(0, 0);
       queue_requests(0, 0, 24, batch);
       wait_cycles(40);
       expect_issued(batch, 0, "link 0 VC 0 without credits");
       model.flit_log[0].delete();
-      partner.give_credits(0, 0, 24);
+      partner.return_held(0, 0, 24);
       foreach (batch[k]) wait_released(batch[k]);
       expect_back_to_back(model.flit_log[0], "link 0 VC 0 from a full queue");
       expect_acceptance_order(model.flit_log[0], "link 0 VC 0 order");
 
       // ONE VC ALONE, CREDITS BEFORE THE REQUESTS
-      partner.give_credits(0, 0, 24);
+      partner.return_held(0, 0, 24);
       wait_cycles(40);
       model.flit_log[0].delete();
       queue_requests(0, 0, 24, batch);
       foreach (batch[k]) wait_released(batch[k]);
       expect_back_to_back(model.flit_log[0], "link 0 VC 0 at full intake");
       expect_acceptance_order(model.flit_log[0], "link 0 VC 0 order");
-      refill_pool(0, 0);
+      unblock_vc(0, 0);
       wait_quiescent();
 
       // ROUND ROBIN ACROSS THE THREE VCS
-      for (int v = 0; v < VCS; v++) empty_pool(1, v);
+      for (int v = 0; v < VCS; v++) block_vc(1, v);
       batch.delete();
       for (int k = 0; k < 24; k++) begin
         batch.push_back(new_request(address_for_link(1), k % VCS, 0));
@@ -105,7 +156,7 @@
       wait_cycles(40);
       expect_issued(batch, 0, "link 1 without credits");
       model.flit_log[1].delete();
-      for (int v = 0; v < VCS; v++) partner.give_credits(1, v, 8);
+      for (int v = 0; v < VCS; v++) partner.return_held(1, v, 8);
       foreach (batch[k]) wait_released(batch[k]);
       flits = model.flit_log[1];
       expect_back_to_back(flits, "link 1 with three VCs");
@@ -116,75 +167,84 @@
           break;
         end
       end
-      for (int v = 0; v < VCS; v++) refill_pool(1, v);
+      for (int v = 0; v < VCS; v++) unblock_vc(1, v);
       wait_quiescent();
 
-      // EVERY POOL HELD AT LIMITS OF THREE AND FIVE
+      // EVERY VC AT LIMITS OF THREE AND FIVE, RETURNS WITH NOTHING OUTSTANDING DROPPED
+      // Ten returns reach the idle VC first. Kept, they would let ten more flits go.
       for (int l = 0; l < LINKS; l++) begin
         for (int v = 0; v < VCS; v++) begin
           foreach (limits_tried[t]) begin
             bit [31:0] limit_value = DEFAULT_CREDIT_LIMIT;
+            longint dropped = model.returns_dropped[l][v];
             limit_value[8 * v +: 8] = 8'(limits_tried[t]);
-            empty_pool(l, v);
+            partner.hold_credits(l, v);
+            partner.return_unbacked(l, v, 10);
             reg_write(REG_CREDIT_LIMIT0 + 16'(4 * l), limit_value);
-            partner.give_credits(l, v, 10);
             wait_cycles(20);
+            if (model.returns_dropped[l][v] != dropped + 10) begin
+              fail($sformatf("link %0d VC %0d returns with nothing outstanding: %0d of 10 certain to be dropped", l, v,
+                             model.returns_dropped[l][v] - dropped));
+            end
             queue_requests(l, v, limits_tried[t] + 2, batch);
             wait_cycles(40);
             expect_issued(batch, limits_tried[t], $sformatf("link %0d VC %0d with a limit of %0d", l, v, limits_tried[t]));
-            partner.give_credits(l, v, 2);
+            partner.return_held(l, v, 2);
             foreach (batch[k]) wait_released(batch[k]);
+            unblock_vc(l, v);
+            wait_cycles(20);
             reg_write(REG_CREDIT_LIMIT0 + 16'(4 * l), DEFAULT_CREDIT_LIMIT);
-            refill_pool(l, v);
-            wait_cycles(40);
           end
         end
       end
+      wait_quiescent();
 
-      // POOL HELD AT ITS LIMIT
-      empty_pool(2, 1);
+      // VC HELD AT ITS LIMIT
       reg_write(REG_CREDIT_LIMIT0 + 8, 32'h0020_0320);
-      partner.give_credits(2, 1, 10);
-      wait_cycles(30);
+      partner.hold_credits(2, 1);
       queue_requests(2, 1, 6, batch);
       wait_cycles(60);
       expect_issued(batch, 3, "link 2 VC 1 with a limit of 3");
-      partner.give_credits(2, 1, 1);
+      partner.return_held(2, 1, 1);
       wait_cycles(40);
-      expect_issued(batch, 4, "link 2 VC 1 after one more credit");
-      partner.give_credits(2, 1, 5);
+      expect_issued(batch, 4, "link 2 VC 1 after one flit came back");
+      unblock_vc(2, 1);
       foreach (batch[k]) wait_released(batch[k]);
       wait_cycles(20);
+      partner.hold_credits(2, 1);
       queue_requests(2, 1, 5, extra);
       wait_cycles(60);
-      expect_issued(extra, 3, "link 2 VC 1 refilled to its limit");
-      partner.give_credits(2, 1, 2);
+      expect_issued(extra, 3, "link 2 VC 1 back at its limit after every flit came back");
+      unblock_vc(2, 1);
       foreach (extra[k]) wait_released(extra[k]);
       reg_write(REG_CREDIT_LIMIT0 + 8, DEFAULT_CREDIT_LIMIT);
-      refill_pool(2, 1);
       wait_quiescent();
 
-      // A LOWERED LIMIT KEEPS THE CREDITS HELD
+      // A LOWERED LIMIT STOPS THE VC UNTIL ENOUGH FLITS COME BACK
+      // Sixteen flits are outstanding when the limit falls to four. The VC stays stopped
+      // until the count is below four, and a limit raised back to sixteen is used at once.
+      reg_write(REG_CREDIT_LIMIT0, 32'h0010_2020);
       partner.hold_credits(0, 2);
-      reg_write(REG_CREDIT_LIMIT0, 32'h0002_2020);
-      queue_requests(0, 2, 10, batch);
+      queue_requests(0, 2, 40, batch);
+      wait_cycles(40);
+      expect_issued(batch, 16, "link 0 VC 2 with a limit of 16");
+      reg_write(REG_CREDIT_LIMIT0, 32'h0004_2020);
+      partner.return_held(0, 2, 12);
+      wait_cycles(40);
+      expect_issued(batch, 16, "link 0 VC 2 with the limit lowered to 4 and 4 flits outstanding");
+      partner.return_held(0, 2, 1);
+      wait_cycles(40);
+      expect_issued(batch, 17, "link 0 VC 2 with the limit lowered to 4 and 3 flits outstanding");
+      return_buffer(0, 2);
+      wait_cycles(40);
+      expect_issued(batch, 21, "link 0 VC 2 with a limit of 4 after every flit came back");
+      reg_write(REG_CREDIT_LIMIT0, 32'h0010_2020);
+      wait_cycles(40);
+      expect_issued(batch, 33, "link 0 VC 2 after the limit was raised back to 16");
+      if (partner.occupancy[0][2] != 16) fail($sformatf("link 0 VC 2 partner holds %0d flits, expected 16", partner.occupancy[0][2]));
+      unblock_vc(0, 2);
       foreach (batch[k]) wait_released(batch[k]);
-      queue_requests(0, 2, 25, batch);
-      wait_cycles(80);
-      expect_issued(batch, 22, "link 0 VC 2 after lowering its limit");
-      partner.drop_owed_credits(0, 2);
-      partner.give_credits(0, 2, 5);
-      foreach (batch[k]) wait_released(batch[k]);
-      wait_cycles(20);
-      queue_requests(0, 2, 4, extra);
-      wait_cycles(60);
-      expect_issued(extra, 2, "link 0 VC 2 refilled to the lowered limit");
-      partner.give_credits(0, 2, 2);
-      foreach (extra[k]) wait_released(extra[k]);
-      wait_cycles(8);
-      partner.drop_owed_credits(0, 2);
       reg_write(REG_CREDIT_LIMIT0, DEFAULT_CREDIT_LIMIT);
-      refill_pool(0, 2);
       wait_quiescent();
 
       // LIMIT CHANGES DURING TRAFFIC
@@ -195,13 +255,15 @@
       reg_write(REG_CREDIT_LIMIT0 + 12, 32'h0028_2828);
       wait_cycles(60);
       reg_write(REG_CREDIT_LIMIT0 + 12, 32'h0000_0000);
+      wait_cycles(4);
+      stopped_flits = model.issued[3];
       wait_cycles(100);
+      if (model.issued[3] != stopped_flits) fail($sformatf("link 3 sent %0d flits with every limit at 0", model.issued[3] - stopped_flits));
       reg_write(REG_CREDIT_LIMIT0 + 12, DEFAULT_CREDIT_LIMIT);
-      for (int v = 0; v < VCS; v++) partner.give_credits(3, v, PARTNER_CREDITS);
       wait_quiescent();
 
       // REGION FULL WHEN A HAND-OFF ARRIVES
-      empty_pool(1, 0);
+      block_vc(1, 0);
       reg_write(REG_REGION0 + 4, 32'h0020_3002);
       open_line(1, 1, 1, line, head);
       waiter = new_request(line, 0, 0);
@@ -227,7 +289,7 @@
       wait_cycles(30);
       if (waiter.issued) fail("hand-off issued with no credit");
       for (int k = 0; k < 4; k++) begin
-        partner.give_credits(1, 0, 1);
+        partner.return_held(1, 0, 1);
         wait_cycles(40);
       end
       wait_released(head);
@@ -238,11 +300,11 @@
       end
       partner.automatic_responses(line);
       reg_write(REG_REGION0 + 4, DEFAULT_REGION);
-      refill_pool(1, 0);
+      unblock_vc(1, 0);
       wait_quiescent();
 
       // REGION SIZE CHANGES WAIT FOR AN EMPTY QUEUE
-      empty_pool(2, 0);
+      block_vc(2, 0);
       queue_requests(2, 0, 3, batch);
       wait_cycles(30);
       reg_write(REG_REGION0 + 8, 32'h0020_3001);
@@ -250,7 +312,7 @@
       queue_requests(2, 0, 2, extra);
       wait_cycles(40);
       check_occupancy(5, 0, "with the old region size in force");
-      partner.give_credits(2, 0, 5);
+      partner.return_held(2, 0, 5);
       foreach (batch[k]) wait_released(batch[k]);
       foreach (extra[k]) wait_released(extra[k]);
       wait_cycles(20);
@@ -261,7 +323,7 @@
       end
       wait_cycles(60);
       check_occupancy(1, 0, "with a region of one");
-      partner.give_credits(2, 0, 3);
+      partner.return_held(2, 0, 3);
       foreach (batch[k]) wait_released(batch[k]);
       reg_write(REG_REGION0 + 8, 32'h0020_3000);
       reg_expect(REG_REGION0 + 8, 32'h0020_3001, "REGION2 after a VC 0 size of zero");
@@ -274,7 +336,7 @@
       reg_write(REG_REGION0 + 8, 32'hFF40_3F01);
       reg_expect(REG_REGION0 + 8, 32'h0040_3F01, "REGION2 after sizes adding to 128");
       reg_write(REG_REGION0 + 8, DEFAULT_REGION);
-      refill_pool(2, 0);
+      unblock_vc(2, 0);
       wait_quiescent();
 
       // VC 3 LEAVES AS VC 2

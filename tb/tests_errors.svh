@@ -51,7 +51,7 @@
       bit [31:0] value = inject_value(1'b1, link, first_bit, second_bit, two);
       int fixed = codewords_hit(first_bit, second_bit, two);
 
-      empty_pool(link, vc);
+      block_vc(link, vc);
       queue_requests(link, vc, 2, batch);
       wait_cycles(20);
       reg_write(REG_ECC_INJECT, value);
@@ -64,7 +64,7 @@
       wait_accepted(target);
       wait_cycles(20);
       reg_expect(REG_ECC_INJECT, value & ~32'h1, "ECC_INJECT after the queue write");
-      partner.give_credits(link, vc, 3);
+      partner.return_held(link, vc, 3);
       foreach (batch[k]) wait_released(batch[k]);
       wait_issued(target);
       if (fixed == 0) begin
@@ -76,7 +76,7 @@
       wait_cycles(20);
       reg_expect(REG_CORRECTED, 32'(model.corrected), "CORRECTED after a queue injection");
       reg_expect(REG_UNCORRECTABLE, 32'(model.uncorrectable), "UNCORRECTABLE after a queue injection");
-      refill_pool(link, vc);
+      unblock_vc(link, vc);
     endtask
 
     // A hand-off into a queue that already holds flits of its VC is written to memory.
@@ -88,7 +88,7 @@
       bit [31:0] value = inject_value(1'b1, link, first_bit, second_bit, two);
       int fixed = inject ? codewords_hit(first_bit, second_bit, two) : 0;
 
-      empty_pool(link, 0);
+      block_vc(link, 0);
       open_line(link, 1, 1, line, head);
       waiter = new_request(line, 0, 0);
       send(0, waiter);
@@ -106,7 +106,7 @@
       wait_released(head);
       wait_cycles(30);
       if (inject) reg_expect(REG_ECC_INJECT, value & ~32'h1, "ECC_INJECT after the hand-off write");
-      partner.give_credits(link, 0, 3);
+      partner.return_held(link, 0, 3);
       foreach (batch[k]) wait_released(batch[k]);
       wait_issued(waiter);
       if (inject && fixed == 0) begin
@@ -119,14 +119,14 @@
       reg_expect(REG_CORRECTED, 32'(model.corrected), "CORRECTED after a hand-off through a busy queue");
       reg_expect(REG_UNCORRECTABLE, 32'(model.uncorrectable), "UNCORRECTABLE after a hand-off through a busy queue");
       partner.automatic_responses(line);
-      refill_pool(link, 0);
+      unblock_vc(link, 0);
     endtask
 
     // Every codeword bit of one link's memory, two a write, one in each codeword. Each
     // write follows a flit held without credits, so it is never bypassed.
     task queue_sweep(int link);
       request_record batch[$];
-      empty_pool(link, 0);
+      block_vc(link, 0);
       batch.push_back(new_request(address_for_link(link), 0, 0));
       send(0, batch[0]);
       wait_accepted(batch[0]);
@@ -137,13 +137,13 @@
         batch.push_back(target);
         wait_accepted(target);
         wait_cycles(6);
-        partner.give_credits(link, 0, 1);
+        partner.return_held(link, 0, 1);
       end
-      partner.give_credits(link, 0, 1);
+      partner.return_held(link, 0, 1);
       foreach (batch[k]) wait_released(batch[k]);
       model.corrected += 128;
       reg_expect(REG_CORRECTED, 32'(model.corrected), $sformatf("CORRECTED after every bit of link %0d", link));
-      refill_pool(link, 0);
+      unblock_vc(link, 0);
     endtask
 
     // Every codeword bit of the waiter store, two a park, on waiters of one held line.
@@ -172,7 +172,7 @@
     // An injection armed while writes stream into the link's memory is made once.
     task injection_during_writes(int link);
       request_record batch[$];
-      empty_pool(link, 0);
+      block_vc(link, 0);
       fork
         reg_write(REG_ECC_INJECT, inject_value(1'b1, link, 40, 0, 1'b0));
         begin
@@ -185,11 +185,11 @@
       join
       wait_all_accepted();
       wait_cycles(20);
-      partner.give_credits(link, 0, 24);
+      partner.return_held(link, 0, 24);
       foreach (batch[k]) wait_released(batch[k]);
       model.corrected += 1;
       reg_expect(REG_CORRECTED, 32'(model.corrected), "CORRECTED after an injection armed during writes");
-      refill_pool(link, 0);
+      unblock_vc(link, 0);
     endtask
 
     // After a fatal error the ports stay closed until rst_n.
@@ -200,6 +200,129 @@
       core_reset(6);
       wait_for_intake();
       check_quiet_registers("after rst_n cleared a fatal error");
+    endtask
+
+    // Frees the entry that the request holds and gives it to the next request, the only
+    // one that can then take an entry.
+    task move_entry(request_record holder, request_record next);
+      respond(holder, 0, cycle + 4);
+      wait_released(holder);
+      wait_cycles(4);
+      send(0, next);
+      wait_accepted(next);
+      wait_cycles(8);
+    endtask
+
+    // An uncorrectable link-queue word whose entry index decodes to another live entry.
+    // Entries a and b have the same generation, and b waits for one response. The
+    // partner answers the poisoned flit with the index that it reads, b, at the next
+    // edge. Entry b must not be released, the response is not counted, and no release
+    // may come two or more cycles after the poisoned flit.
+    task poisoned_index_answer(int link, int vc, int entry_a, int entry_b);
+      request_record holders[INDEX_SPACE];
+      request_record fill[$];
+      request_record fillers[2];
+      request_record trailing[2];
+      request_record waiting;
+      request_record target;
+      bit [5:0] flipped = 6'(entry_a) ^ 6'(entry_b);
+      int flip_bits[$];
+      int spare[$];
+      bit [31:0] limit_value = DEFAULT_CREDIT_LIMIT;
+      longint poison_edge;
+      longint errors_before;
+
+      // Every entry is held by a request with one response outstanding, so that each
+      // later request takes the one entry freed for it. All of them carry generation 1.
+      limit_value[8 * vc +: 8] = 8'd0;
+      reg_write(REG_CREDIT_LIMIT0 + 16'(4 * link), limit_value);
+      for (int k = 0; k < model.ct_entries; k++) begin
+        fill.push_back(new_request(address_for_link((link + 1 + k % 3) % LINKS), k % VCS, 1));
+        partner.manual_responses(fill[k].address);
+        send(k % 2, fill[k]);
+      end
+      foreach (fill[k]) wait_issued(fill[k]);
+      foreach (fill[k]) begin
+        holders[fill[k].index] = fill[k];
+        if (fill[k].generation != 1'b1) fail($sformatf("entry %0d generation 0 on its first use after rst_n", fill[k].index));
+      end
+      for (int i = 0; i < model.ct_entries; i++) begin
+        if (holders[i] == null) begin
+          fail($sformatf("entry %0d not in use with every entry held", i));
+          return;
+        end
+        if (i != entry_a && i != entry_b && spare.size() < 4) spare.push_back(i);
+      end
+
+      // Two flits queued ahead of the target, so that the target is written to memory.
+      for (int k = 0; k < 2; k++) begin
+        fillers[k] = new_request(address_for_link(link), vc, 0);
+        move_entry(holders[spare[k]], fillers[k]);
+      end
+
+      // Entry b goes to a new request, so its generation turns to 0 as entry a's will.
+      waiting = new_request(address_for_link((link + 1) % LINKS), (vc + 1) % VCS, 1);
+      partner.manual_responses(waiting.address);
+      move_entry(holders[entry_b], waiting);
+      wait_issued(waiting);
+      if (waiting.index != entry_b || waiting.generation != 1'b0) begin
+        fail($sformatf("waiting request has entry %0d generation %0d, expected entry %0d generation 0",
+                       waiting.index, waiting.generation, entry_b));
+      end
+
+      // The target's index bits that differ between a and b are flipped in the stored word.
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        if (flipped[bit_index]) flip_bits.push_back(64 + bit_index);
+      end
+      reg_write(REG_ECC_INJECT, inject_value(1'b1, link, flip_bits[0], flip_bits[1], 1'b1));
+      target = new_request(address_for_link(link), vc, 0);
+      target.poison_expected = 1'b1;
+      model.poison_candidate[link] = target;
+      move_entry(holders[entry_a], target);
+      wait_cycles(12);
+      reg_expect(REG_ECC_INJECT, inject_value(1'b1, link, flip_bits[0], flip_bits[1], 1'b1) & ~32'h1,
+                 "ECC_INJECT after the target's queue write");
+
+      // Two flits queued behind the target leave after it, complete at once, and must
+      // get no release.
+      for (int k = 0; k < 2; k++) begin
+        trailing[k] = new_request(address_for_link(link), vc, 0);
+        move_entry(holders[spare[2 + k]], trailing[k]);
+      end
+
+      // The queue is let go, and the partner answers the poisoned flit at once.
+      errors_before = model.protocol_errors;
+      partner.answer_poison = 1'b1;
+      fork
+        reg_write(REG_CREDIT_LIMIT0 + 16'(4 * link), DEFAULT_CREDIT_LIMIT);
+      join_none
+      wait_issued(target);
+      poison_edge = model.fatal_cycle;
+      model.uncorrectable++;
+      if (partner.poison_word[61:56] != 6'(entry_b) || partner.poison_word[62] != 1'b0) begin
+        fail($sformatf("poisoned flit reads entry %0d generation %0d, expected entry %0d generation 0",
+                       partner.poison_word[61:56], partner.poison_word[62], entry_b));
+      end
+
+      // Every held entry also gets its response after the poisoned flit.
+      for (int i = 0; i < model.ct_entries; i++) begin
+        request_record owner = (i == entry_b) ? waiting : holders[i];
+        if (owner != null && !owner.released && i != entry_a && !(i inside {spare})) begin
+          respond(owner, i % RESPONSE_CHANNELS, poison_edge + 2 + i / RESPONSE_CHANNELS);
+        end
+      end
+      wait_cycles(60);
+      wait fork;
+      partner.answer_poison = 1'b0;
+      if (waiting.released) fail($sformatf("entry %0d released by the answer to a poisoned flit", entry_b));
+      foreach (trailing[k]) begin
+        if (!trailing[k].issued) $display("note: flit queued behind the poisoned one did not leave");
+      end
+      if (model.protocol_errors != errors_before) fail("responses after the poisoned flit were counted");
+      reg_expect(REG_PROTOCOL_ERRORS, 32'(model.protocol_errors), "PROTOCOL_ERRORS after the poisoned flit's answer");
+      reg_expect(REG_UNCORRECTABLE, 32'(model.uncorrectable), "UNCORRECTABLE after the poisoned flit");
+      foreach (fill[k]) partner.automatic_responses(fill[k].address);
+      partner.automatic_responses(waiting.address);
     endtask
 
     task test_ecc();
@@ -236,13 +359,13 @@
       for (int k = 0; k < 3; k++) send(1, new_request(address_for_link(1), 1, 0));
       wait_quiescent();
       reg_expect(REG_ECC_INJECT, value, "ECC_INJECT after flits on another link");
-      empty_pool(2, 1);
+      block_vc(2, 1);
       queue_requests(2, 1, 3, batch);
       wait_cycles(20);
       reg_expect(REG_ECC_INJECT, value & ~32'h1, "ECC_INJECT after flits queued on its link");
-      partner.give_credits(2, 1, 3);
+      partner.return_held(2, 1, 3);
       foreach (batch[k]) wait_released(batch[k]);
-      refill_pool(2, 1);
+      unblock_vc(2, 1);
       wait_quiescent();
       model.corrected++;
       reg_expect(REG_CORRECTED, 32'(model.corrected), "CORRECTED after a write on the injected link");
@@ -264,6 +387,10 @@
       waiter_injection(2, 66, 120, 1'b1);
       expect_fatal_then_reset();
       handoff_injection(0, 1'b1, 1, 2, 1'b1);
+      expect_fatal_then_reset();
+
+      // POISONED FLIT ANSWERED WITH ANOTHER LIVE ENTRY'S INDEX
+      poisoned_index_answer(2, 1, 5, 6);
       expect_fatal_then_reset();
     endtask
 

@@ -154,6 +154,56 @@
         partner.release_responses(line);
         wait_quiescent();
       end
+
+      // ANOTHER LINE BEHIND A CAPPED LOOKUP, ITS LINE THEN ON THE OTHER PORT
+      // The holder port's lookup register keeps a request at its line's cap, and the port
+      // then accepts A for line X. The other port accepts B for X zero to three cycles
+      // later. A has not made its lookup, so B must wait for it.
+      for (int holder = 0; holder < 2; holder++) begin
+        for (int delay = 0; delay <= 3; delay++) begin
+          bit [45:0] line_x = fresh_address();
+          request_record capped;
+          request_record first_x;
+          request_record second_x;
+          request_record older;
+          request_record younger;
+          longint offer_edge;
+          line = address_for_link(delay);
+          partner.hold_responses(line);
+          head = new_request(line, 0, 1);
+          send(holder, head);
+          wait_issued(head);
+          send(holder, new_request(line, 1, 0));
+          capped = new_request(line, 2, 0);
+          send(holder, capped);
+          wait_accepted(capped);
+          wait_cycles(6);
+          first_x = new_request(line_x, 0, 0);
+          second_x = new_request(line_x, 1, 0);
+          offer_edge = cycle + 4;
+          offer_at(holder, first_x, offer_edge);
+          offer_at(1 - holder, second_x, offer_edge + delay);
+          wait_accepted(first_x);
+          wait_accepted(second_x);
+          if (first_x.accept_cycle != offer_edge || second_x.accept_cycle != offer_edge + delay) begin
+            fail($sformatf("line X pair accepted at %0d and %0d, offered at %0d and %0d", first_x.accept_cycle,
+                           second_x.accept_cycle, offer_edge, offer_edge + delay));
+          end
+          older = (delay == 0 && holder == 1) ? second_x : first_x;
+          younger = (older == first_x) ? second_x : first_x;
+          wait_cycles(40);
+          if (younger.issued) fail($sformatf("port %0d request passed the older one to its line (holder %0d, delay %0d)",
+                                             younger.port, holder, delay));
+          if (older == first_x && first_x.issued) fail("request behind a capped lookup issued before the cap cleared");
+          partner.release_responses(line);
+          wait_released(younger);
+          if (younger.flit_cycle <= older.flit_cycle || younger.release_cycle <= older.release_cycle) begin
+            fail($sformatf("line X order broken: older flit %0d release %0d, younger flit %0d release %0d",
+                           older.flit_cycle, older.release_cycle, younger.flit_cycle, younger.release_cycle));
+          end
+          wait_quiescent();
+        end
+      end
       reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
 
       // WAITER STORE FULL, OTHER LINES FLOW
@@ -183,6 +233,22 @@
       reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
       check_counters("after the full waiter store");
 
+      // A CAP ABOVE THE STORE'S SIZE
+      // WAITER_CAP reads back as written, and 511 lets one line fill the whole store.
+      reg_write(REG_WAITER_CAP, 32'h1FF);
+      reg_expect(REG_WAITER_CAP, 32'h1FF, "WAITER_CAP above 256");
+      line = address_for_link(1);
+      partner.hold_responses(line);
+      head = new_request(line, 2, 1);
+      send(1, head);
+      wait_issued(head);
+      for (int k = 0; k < WAITER_SLOTS + 1; k++) send(k % 2, new_request(line, random_vc(), 0));
+      wait_cycles(WAITER_SLOTS + 60);
+      check_occupancy(1, WAITER_SLOTS, "with one line under a cap of 511");
+      partner.release_responses(line);
+      wait_quiescent();
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+
       // LOOKUP IN THE CYCLE IN WHICH THE LINE'S ENTRY COMPLETES
       for (int offset = -6; offset <= 4; offset++) begin
         request_record late_request;
@@ -195,6 +261,29 @@
         offer_at(1 - (offset & 1), late_request, sample_edge + offset);
         wait_released(late_request);
         partner.automatic_responses(line);
+      end
+
+      // THREE ENTRIES COMPLETE IN ONE CYCLE
+      // Two releases go out a cycle, so one entry is freed a cycle late. A lookup of any
+      // of the three lines near that edge must wait for the entry and is never lost.
+      for (int target = 0; target < 3; target++) begin
+        for (int offset = -4; offset <= 6; offset++) begin
+          bit [45:0] three_lines[3];
+          request_record three_heads[3];
+          request_record late_request;
+          longint sample_edge;
+          for (int h = 0; h < 3; h++) open_line((h + offset + 4) % LINKS, h, 1, three_lines[h], three_heads[h]);
+          wait_cycles(4);
+          sample_edge = cycle + 10;
+          for (int h = 0; h < 3; h++) respond(three_heads[h], h, sample_edge);
+          late_request = new_request(three_lines[target], (target + 1) % VCS, 0);
+          offer_at((offset + 4) % 2, late_request, sample_edge + offset);
+          wait_released(late_request);
+          for (int h = 0; h < 3; h++) begin
+            wait_released(three_heads[h]);
+            partner.automatic_responses(three_lines[h]);
+          end
+        end
       end
 
       // POP AND PUSH IN ONE CYCLE, WITH ONE OR TWO WAITERS

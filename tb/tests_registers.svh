@@ -50,6 +50,33 @@
       end
     endtask
 
+    // Masks under which the line's link, socket and channel all differ from the given home.
+    function masks_t masks_moving(bit [45:0] address, bit [7:0] home);
+      masks_t masks;
+      bit [7:0] moved;
+      do begin
+        for (int j = 0; j < 2; j++) masks.link[j] = $urandom;
+        for (int j = 0; j < 3; j++) masks.socket[j] = $urandom;
+        for (int j = 0; j < 3; j++) masks.channel[j] = $urandom;
+        moved = hash_of(address, masks);
+      end while (moved[1:0] == home[1:0] || moved[4:2] == home[4:2] || moved[7:5] == home[7:5]);
+      return masks;
+    endfunction
+
+    task write_masks(masks_t masks);
+      for (int j = 0; j < 2; j++) reg_write(REG_LINK_MASK0 + 16'(4 * j), masks.link[j]);
+      for (int j = 0; j < 3; j++) reg_write(REG_SOCKET_MASK0 + 16'(4 * j), masks.socket[j]);
+      for (int j = 0; j < 3; j++) reg_write(REG_CHANNEL_MASK0 + 16'(4 * j), masks.channel[j]);
+    endtask
+
+    function void expect_home(request_record request, bit [7:0] home, string what);
+      if (request.flit_hash != home) begin
+        fail($sformatf("%s: tag %0d link/socket/channel %0d/%0d/%0d, expected %0d/%0d/%0d", what, request.tag,
+                       request.flit_hash[1:0], request.flit_hash[4:2], request.flit_hash[7:5],
+                       home[1:0], home[4:2], home[7:5]));
+      end
+    endfunction
+
     // REGISTER PORT
     task test_regport();
       bit [15:0] addresses[$];
@@ -178,6 +205,61 @@
       restore_defaults();
       wait_quiescent();
 
+      // A LINE KEEPS THE HOME OF ITS FIRST REQUEST ACROSS A MASK CHANGE
+      // Once the write is acknowledged, a request parked behind the line's head still goes
+      // to the head's link, socket and channel. After the line's entry is freed, a new
+      // request to the line takes the new masks.
+      begin
+        masks_t moved;
+        request_record parked;
+        request_record later;
+        open_line(0, 1, 1, line, head);
+        moved = masks_moving(line, head.flit_hash);
+        write_masks(moved);
+        parked = new_request(line, 2, 0);
+        send(1, parked);
+        wait_accepted(parked);
+        wait_cycles(20);
+        if (parked.issued) fail("request to a line in flight issued before the line's head completed");
+        respond(head, 0, cycle + 4);
+        wait_released(parked);
+        expect_home(parked, head.flit_hash, "request parked across a mask change");
+        later = new_request(line, 0, 0);
+        send(0, later);
+        wait_released(later);
+        expect_home(later, hash_of(line, moved), "request to the line after its entry was freed");
+        partner.automatic_responses(line);
+      end
+
+      // SEVERAL MASKS CHANGED TOGETHER WITH INTAKE DISABLED
+      begin
+        masks_t moved;
+        request_record waiting[$];
+        open_line(2, 0, 1, line, head);
+        moved = masks_moving(line, head.flit_hash);
+        reg_write(REG_CONTROL, 32'h0);
+        waiting.push_back(new_request(line, 1, 0));
+        for (int k = 0; k < 15; k++) waiting.push_back(new_request(fresh_address(), k % 3, partner_count()));
+        foreach (waiting[k]) send(k % 2, waiting[k]);
+        write_masks(moved);
+        foreach (waiting[k]) begin
+          if (waiting[k].accepted) fail($sformatf("tag %0d accepted with intake disabled for the mask writes", waiting[k].tag));
+        end
+        reg_write(REG_CONTROL, 32'h1);
+        foreach (waiting[k]) wait_accepted(waiting[k]);
+        wait_cycles(20);
+        if (waiting[0].issued) fail("request to a line in flight issued before the line's head completed");
+        respond(head, 0, cycle + 4);
+        foreach (waiting[k]) wait_released(waiting[k]);
+        expect_home(waiting[0], head.flit_hash, "request parked after masks changed together");
+        for (int k = 1; k < waiting.size(); k++) begin
+          expect_home(waiting[k], hash_of(waiting[k].address, moved), "new line after masks changed together");
+        end
+        partner.automatic_responses(line);
+      end
+      restore_defaults();
+      wait_quiescent();
+
       // CAP CHANGES APPLY TO THE NEXT PARK
       reg_write(REG_WAITER_CAP, 1);
       line = address_for_link(2);
@@ -202,25 +284,28 @@
     // CORE RESET ALONE
     task test_core_reset();
       request_record batch[$];
+      bit [45:0] held_lines[$];
       bit [45:0] line;
       bit [31:0] value;
 
       watchdog_cycles = 60000;
       start_run();
 
-      // Limit 8 on link 0 VC 0 and eight flits in flight whose credits return during the reset.
+      // A partner buffer of 8 on link 0 VC 0, full when rst_n falls. Its credits come back
+      // during the reset and are dropped. The limit returns to its default with rst_n, so
+      // it is written again before traffic.
       reg_write(REG_CREDIT_LIMIT0, 32'h0020_2008);
-      partner.initial_count[0][0] = 8;
       for (int k = 0; k < 8; k++) begin
         batch.push_back(new_request(address_for_link(0), 0, 1));
         partner.hold_responses(batch[k].address);
         send(k % 2, batch[k]);
       end
       for (int k = 0; k < 20; k++) send(k % 2, new_request(address_for_link(1 + k % 3), random_vc(), partner_count()));
+      partner.hold_credits(0, 0);
       foreach (batch[k]) wait_issued(batch[k]);
       core_reset(4);
       foreach (batch[k]) partner.release_responses(batch[k].address);
-      partner.hold_credits(0, 0);
+      unblock_vc(0, 0);
       for (int k = 0; k < 2 * INDEX_SPACE; k++) begin
         void'(partner.inject(k % RESPONSE_CHANNELS, response_word(6'(k), 1'(k / INDEX_SPACE), 25'($urandom)),
                              cycle + 20 + k / RESPONSE_CHANNELS));
@@ -228,6 +313,9 @@
       @(negedge cfg_clk);
       reg_access(1'b0, REG_STATUS, 0, value, 1'b1);
       if (value !== 32'h2) fail($sformatf("STATUS reads %h during the drain, expected 2", value));
+      reg_write(REG_CREDIT_LIMIT0, 32'h0020_2008);
+      partner.set_buffer(0, 0, 8, cycle);
+      partner.hold_credits(0, 0);
       batch.delete();
       for (int k = 0; k < 20; k++) begin
         batch.push_back(new_request(address_for_link(0), 0, 0));
@@ -237,17 +325,37 @@
       expect_shadow("after rst_n");
       wait_cycles(100);
       expect_issued(batch, 8, "link 0 VC 0 after a reset with a partner buffer of 8");
-      partner.give_credits(0, 0, 12);
+      unblock_vc(0, 0);
       wait_quiescent();
       check_quiet_registers("after rst_n");
-      partner.initial_count[0][0] = PARTNER_CREDITS;
-      refill_pool(0, 0);
+      reg_write(REG_CREDIT_LIMIT0, DEFAULT_CREDIT_LIMIT);
       check_counters("after the first reset case");
+
+      // Link 0 is idle with sixteen flits of each VC whose credits the partner never
+      // sends. The partner is not reset and sends nothing after the drain, and every
+      // link and VC must still issue up to its limit.
+      for (int v = 0; v < VCS; v++) begin
+        partner.hold_credits(0, v);
+        batch.delete();
+        for (int k = 0; k < 16; k++) begin
+          batch.push_back(new_request(address_for_link(0), v, 0));
+          send(k % 2, batch[k]);
+        end
+        foreach (batch[k]) wait_released(batch[k]);
+      end
+      wait_cycles(20);
+      core_reset(4);
+      for (int v = 0; v < VCS; v++) partner.discard_buffer(0, v);
+      wait_for_intake();
+      every_vc_to_limit("after rst_n with credits never returned");
+      wait_quiescent();
+      check_quiet_registers("after rst_n with credits never returned");
 
       // A long reset with register accesses waiting in it.
       reg_write(REG_LINK_MASK1, 32'h1234_5678);
       for (int k = 0; k < 4; k++) begin
         line = address_for_link(k);
+        held_lines.push_back(line);
         partner.hold_responses(line);
         send(k % 2, new_request(line, k % 3, 2));
         for (int w = 0; w < 12; w++) send(w % 2, new_request(line, random_vc(), partner_count()));
@@ -258,7 +366,10 @@
       model.park_floor_check = 1'b0;
       model.handoff_check = 1'b0;
       fork
-        core_reset(300);
+        begin
+          core_reset(300);
+          foreach (held_lines[k]) partner.release_responses(held_lines[k]);
+        end
         begin
           wait_cycles(40);
           reg_expect(REG_LINK_MASK1, DEFAULT_MASKS.link[1], "LINK_MASK1 read during rst_n");

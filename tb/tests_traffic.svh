@@ -179,11 +179,10 @@
         wait_cycles($urandom_range(300, 20));
       end
 
-      // Defaults back, every held credit returned, then drain.
+      // Defaults back, every held flit returned, then drain.
       for (int l = 0; l < LINKS; l++) begin
         for (int v = 0; v < VCS; v++) partner.release_credits(l, v);
         reg_write(REG_CREDIT_LIMIT0 + 16'(4 * l), DEFAULT_CREDIT_LIMIT);
-        for (int v = 0; v < VCS; v++) partner.give_credits(l, v, PARTNER_CREDITS);
       end
       offer_gap_percent[0] = 0;
       offer_gap_percent[1] = 0;
