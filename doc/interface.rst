@@ -341,7 +341,10 @@ any of these holds:
 - it would take an entry, and its link's staging buffer could not take a full cycle of
   arrivals (two intake flits and a hand-off) after this cycle's drain.
 
-A request that waits never blocks a later request to another line on the other port.
+No other condition holds a request: one for which none of these holds makes its
+lookup, and takes its entry or parks, at the first edge after it enters the lookup
+register. A request that waits never blocks a later request to another line on the
+other port.
 The waiter store holds 256 parked requests. Each parked request is written once and
 read once through one port, so while both ports park, the burst intake is one request
 a cycle and the steady rate is one every two cycles.
@@ -359,11 +362,14 @@ the VC may be granted while the outstanding count is below the VC's limit in
 rises by one at each grant, up to three cycles before the flit is on the port, and
 each ``crdN_return`` bit lowers it by one. A return in the same cycle as a grant is
 judged against the count after the grant, and a return that finds the count at zero is
-dropped. ``rst_n`` sets every count to zero, and returns while ``rst_n`` is low or
+dropped. A return sampled at edge R can first allow a grant at edge R + 2. ``rst_n`` sets every count to zero, and returns while ``rst_n`` is low or
 during the drain that follows it are dropped.
 
 The partner sends no initial credits: it returns one credit for each flit, once the
-flit has left its buffer. A limit change applies from the next grant. A lowered limit
+flit has left its buffer. A partner that drops the credits of its held flits at a reset
+of this block needs nothing more, because ``rst_n`` sets every count to zero.
+``CREDIT_LIMIT`` returns to 32 a VC on ``rst_n``, so for a partner with fewer buffers
+software keeps intake disabled after ``rst_n`` until it has written the limits. A limit change applies from the next grant. A lowered limit
 stops the VC until enough flits have come back, and a raised one lets it issue again
 at once, so no credit is ever lost by a limit change. A limit of 0 stops the VC.
 
@@ -389,12 +395,14 @@ Errors
 ------
 
 Stored entries carry (64,56) SEC-DED: each 128-bit word is two codewords of 56 data bits,
-one in each macro of a pair. Every read is checked.
+one in each macro of a pair. The low codeword carries bits 55:0 of the request or
+flit and the high one bits 111:56. Within a codeword, data bit i is bit i and the
+check bits are 63:56. Every read is checked.
 
 - A single-bit error in a codeword is corrected and counted in ``CORRECTED`` (one count
   a codeword).
 - An uncorrectable error is fatal. The flit built from the word leaves with poison
-  set, nothing in the conflict table is updated from it, ``STATUS.fatal`` is set,
+  set and with the word's data bits as read, uncorrected, nothing in the conflict table is updated from it, ``STATUS.fatal`` is set,
   ``UNCORRECTABLE`` counts it, and both ``reqN_ready`` stay low until ``rst_n``. After
   a fatal error the block stops safely until ``rst_n``: it matches no snoop response
   and starts no release or hand-off. Flits already queued or granted may still leave
