@@ -128,6 +128,18 @@
       end
     endtask
 
+    // An uncontended request is accepted at its offer edge and leaves after exactly the
+    // RTL's empty-queue latency.
+    function void expect_empty_issue(request_record request, longint offer_edge, string what);
+      if (request.accept_cycle != offer_edge) begin
+        fail($sformatf("%s: tag %0d accepted at edge %0d, offered at %0d", what, request.tag,
+                       request.accept_cycle, offer_edge));
+      end else if (request.flit_cycle - request.accept_cycle != EMPTY_ISSUE_CYCLES) begin
+        fail($sformatf("%s: tag %0d left %0d cycles after acceptance, expected %0d", what, request.tag,
+                       request.flit_cycle - request.accept_cycle, EMPTY_ISSUE_CYCLES));
+      end
+    endfunction
+
     // RESET SEQUENCES
     task start_run();
       bit [31:0] id;

@@ -13,6 +13,7 @@ package soldotna_tb_pkg;
   localparam int PARTNER_CREDITS = 32;
   localparam int ACK_CYCLES = 16;
   localparam int CREDIT_LAG = 4;
+  localparam int EMPTY_ISSUE_CYCLES = 5;  // acceptance to flit, queue empty
 
   // REGISTER MAP
   localparam bit [15:0] REG_ID = 16'h000;

@@ -232,6 +232,34 @@
         wait_released(pair[3]);
         for (int k = 0; k < 4; k++) partner.automatic_responses(pair[k].address);
       end
+
+      // EXACT ISSUE WITH TWO ENTRIES FREE
+      // Two new lines for different links are offered on both ports at one edge or up to
+      // two cycles apart, in both port orders, each after an idle time of one and of two
+      // cycles. Each finds a free entry at its lookup, so each must take it at once and
+      // leave as early as on an idle block.
+      for (int idle = 1; idle <= 2; idle++) begin
+        for (int spacing = 0; spacing <= 2; spacing++) begin
+          for (int first_port = 0; first_port < 2; first_port++) begin
+            int link = (idle + spacing + first_port) % LINKS;
+            request_record early = new_request(address_for_link(link), (spacing + first_port) % VCS, 0);
+            request_record later = new_request(address_for_link((link + 1) % LINKS), (idle + spacing) % VCS, 0);
+            longint offer_edge;
+            wait_cycles(idle);
+            offer_edge = cycle + 3;
+            offer_at(first_port, early, offer_edge);
+            offer_at(1 - first_port, later, offer_edge + spacing);
+            wait_released(early);
+            wait_released(later);
+            expect_empty_issue(early, offer_edge,
+                               $sformatf("first of two free entries, port %0d, spacing %0d", first_port, spacing));
+            expect_empty_issue(later, offer_edge + spacing,
+                               $sformatf("second of two free entries, port %0d, spacing %0d", 1 - first_port, spacing));
+            wait_cycles(4);
+          end
+        end
+      end
+
       foreach (heads[h]) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
       wait_quiescent();
       foreach (lines[h]) partner.automatic_responses(lines[h]);

@@ -103,6 +103,38 @@
         end
       end
 
+      // NEW LINE BESIDE A HAND-OFF
+      // A new line for the waiter's link and VC is accepted from three cycles before the
+      // head's last response up to the edge that samples it, so that it looks up while
+      // the hand-off may reserve its slot. The region is empty, so no admission rule holds
+      // the new line, and its flit is written ahead of the waiter's.
+      for (int l = 0; l < LINKS; l++) begin
+        for (int w = 0; w < VCS; w++) begin
+          for (int offset = -3; offset <= 0; offset++) begin
+            bit [45:0] line = address_for_link(l);
+            request_record head = new_request(line, (w + 1) % VCS, 1);
+            request_record waiter = new_request(line, w, 0);
+            request_record probe = new_request(address_for_link(l), w, 0);
+            longint last_edge;
+            partner.manual_responses(line);
+            send(0, head);
+            wait_issued(head);
+            send(1, waiter);
+            wait_accepted(waiter);
+            wait_cycles(8);
+            last_edge = cycle + 8;
+            respond(head, 0, last_edge);
+            offer_at(l % 2, probe, last_edge + offset);
+            wait_released(waiter);
+            wait_released(probe);
+            expect_empty_issue(probe, last_edge + offset,
+                               $sformatf("new line beside a hand-off on link %0d VC %0d, offset %0d", l, w, offset));
+            partner.automatic_responses(line);
+            wait_cycles(8);
+          end
+        end
+      end
+
       if (worst_issue > 6) fail($sformatf("empty issue took %0d cycles, at most 6 allowed", worst_issue));
       if (worst_loop > 7) fail($sformatf("release loop took %0d cycles, at most 7 allowed", worst_loop));
       wait_quiescent();
