@@ -2,6 +2,7 @@ module link_partner
   import soldotna_tb_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst_n,
   input  wire  [3:0]         lnk_valid,
   input  wire  [3:0][1:0]    lnk_vc,
   input  wire  [3:0][111:0]  lnk_data,
@@ -14,6 +15,13 @@ module link_partner
 
   longint cycle;
   int errors;
+  bit trace;
+
+  // POWER-UP
+  // The link outputs are undefined until the first rst_n has been low for three
+  // cycles, so the partner takes no flit before then. Later resets change nothing.
+  int power_up_low_edges;
+  bit links_defined;
 
   // BUFFER AND CREDIT STATE
   // A flit stays in its VC buffer until it may leave, and its credit goes back
@@ -48,6 +56,9 @@ module link_partner
   initial begin
     cycle = 0;
     errors = 0;
+    trace = $test$plusargs("trace");
+    power_up_low_edges = 0;
+    links_defined = 1'b0;
     leave_delay = 4;
     response_earliest = 4;
     response_latest = 16;
@@ -209,9 +220,21 @@ module link_partner
       end
     end
 
+    // LINK OUTPUTS DEFINED
+    if (!links_defined) begin
+      if (rst_n === 1'b1) power_up_low_edges = 0;
+      else power_up_low_edges++;
+      links_defined = power_up_low_edges >= RESET_QUIET_EDGE;
+      for (int l = 0; l < LINKS; l++) begin
+        if (trace && !links_defined && lnk_valid[l] !== 1'b0) begin
+          $display("trace %0d power-up link %0d valid %b ignored", cycle, l, lnk_valid[l]);
+        end
+      end
+    end
+
     // FLITS RECEIVED
     for (int l = 0; l < LINKS; l++) begin
-      if (lnk_valid[l] === 1'b1) begin
+      if (links_defined && lnk_valid[l] === 1'b1) begin
         bit [111:0] word = lnk_data[l];
         bit [45:0] address = word[45:0];
         int vc = (lnk_vc[l] == 2'd3) ? 2 : int'(lnk_vc[l]);

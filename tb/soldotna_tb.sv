@@ -104,6 +104,7 @@ module soldotna_tb;
 
   link_partner partner (
     .clk        (clk),
+    .rst_n      (rst_n),
     .lnk_valid  (lnk_valid),
     .lnk_vc     (lnk_vc),
     .lnk_data   (lnk_data),
@@ -222,7 +223,7 @@ module soldotna_tb;
         shadow_reset();
       end
       low_edges++;
-      if (low_edges >= 4) begin
+      if (low_edges >= RESET_QUIET_EDGE) begin
         reset_acted = 1'b1;
         check_reset_outputs();
       end

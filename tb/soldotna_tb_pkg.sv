@@ -14,6 +14,7 @@ package soldotna_tb_pkg;
   localparam int ACK_CYCLES = 16;
   localparam int CREDIT_LAG = 4;
   localparam int EMPTY_ISSUE_CYCLES = 5;  // acceptance to flit, queue empty
+  localparam int RESET_QUIET_EDGE = 4;  // first rst_n low edge that samples outputs at 0
 
   // REGISTER MAP
   localparam bit [15:0] REG_ID = 16'h000;

@@ -109,6 +109,7 @@
       bit [45:0] line;
       int limits_tried[2] = '{3, 5};
       longint returns = 0;
+      longint early_flits = 0;
       longint stopped_flits;
 
       watchdog_cycles = 90000;
@@ -117,8 +118,12 @@
 
       // POWER-UP WITHOUT ANY CREDIT FROM THE PARTNER
       for (int l = 0; l < LINKS; l++) begin
-        for (int v = 0; v < VCS; v++) returns += partner.returns_sent[l][v];
+        for (int v = 0; v < VCS; v++) begin
+          returns += partner.returns_sent[l][v];
+          early_flits += partner.flits_received[l][v];
+        end
       end
+      if (early_flits != 0) fail($sformatf("partner received %0d flits before any request", early_flits));
       if (returns != 0) fail($sformatf("partner returned %0d credits before any flit", returns));
       every_vc_to_limit("after power-up");
       wait_quiescent();
