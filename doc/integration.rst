@@ -79,10 +79,12 @@ Clocks and resets
 ``rst_n`` and ``cfg_rst_n`` are synchronous and active low, each in its own clock's
 domain, and each must be low for at least four cycles of its clock. ``rst_n`` alone discards
 every accepted request without a release, so the cache must treat those as lost. It
-is followed by a drain of 128 cycles in which the block accepts no request. At the end
-of the drain each link partner must return its whole credit buffer, and each partner
-must answer every flit within 100 cycles, so that nothing from before the reset
-arrives after the drain. After a return from shift to
+is followed by a drain of 128 cycles in which the block accepts no request. Each link
+partner must answer every flit within 100 cycles, so that nothing from before the reset
+arrives after the drain. The block counts credits itself: a partner sends no initial
+credits, needs no reset with the block, and returns one credit a flit. ``CREDIT_LIMIT``
+must hold each partner's buffer count a VC, and returns to 32 on ``rst_n``, so a
+partner with fewer buffers needs intake held off until software has written it. After a return from shift to
 functional mode both resets must be applied.
 
 Timing views
