@@ -94,9 +94,11 @@ the testbench's, named as the bench selects them, and model cases are in
        overruns the partner. A response from before the reset matches entry 0
        generation 0 again and completes a new request early.
      - high
-     - Pools reset empty. After ``rst_n`` intake stays closed and responses are
+     - After ``rst_n`` intake stays closed and responses and credit returns are
        dropped for a drain of 128 cycles, which outlasts the partners' longest
-       response time.
+       response time, so the partner's buffers are empty before a new flit. The
+       first fix, pools that reset empty, was replaced after S1 by credit counts
+       that reset to zero.
      - message model, ``core_reset``, ``model_stale_response``
    * - R10
      - A released waiter written through a non-empty queue keeps the request form's
@@ -169,6 +171,8 @@ the testbench's, named as the bench selects them, and model cases are in
        drain, so the block holds one credit more than the partner has buffers.
      - high
      - Credit returns are dropped during the drain as well as during the reset.
+       Since S1 the partner returns no whole buffer, and a return with nothing
+       outstanding is dropped as well.
      - message model, ``model_drain_return``
 
    * - F1
