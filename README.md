@@ -48,7 +48,7 @@ the same layout, `route_credits`. Figures that rest on the memories' typical-onl
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-`make ci` passed all eight of its steps in 17.4 minutes on commit `93f3bc7`, from a clean
+`make ci` passed all eight of its steps in 17.2 minutes on commit `7bab455`, from a clean
 checkout with an empty home folder: bench, coverage and mutants (100% and 100%),
 synthesis, equivalence of the synthesized and placed netlists, placement, the early
 sign-off checks and the floorplan check.
