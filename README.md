@@ -12,10 +12,13 @@ macros.
 
 **Status: signed off by the sign-off command.** The whole run `signoff_fourth` on the
 routed layout `route_credits` gave SIGNOFF PASS in both modes at SS, TT and FF
-([record](runs/signoff_fourth.rst)). The same layout was built by `make signoff` from a
-clean checkout in run `signoff_third` ([record](runs/signoff_third.rst)), whose two
-failures (a bench fault at gate level, no recorded figures) are fixed. The open items
-below stand beside the pass.
+([record](runs/signoff_fourth.rst)). `make signoff` from a clean checkout of commit
+`7bab455` rebuilt the layout and gave SIGNOFF PASS again, with every figure within its
+record and the project's own checks passing (run `signoff_fifth`,
+[record](runs/signoff_fifth.rst)). An earlier clean-checkout run, `signoff_third`
+([record](runs/signoff_third.rst)), failed on a bench fault at gate level and on
+missing recorded figures, both since fixed. The open items below stand beside the
+pass.
 
 ## Targets and results
 
@@ -81,7 +84,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (93 minutes on four cores from a clean checkout) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (91 minutes on four cores from a clean checkout) |
 | `make model` | the two protocol models (Debian package rumur; outside CI) |
 | `make bench` | every testbench run in the simulator |
 
