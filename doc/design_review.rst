@@ -6,7 +6,7 @@ and the plan. They worked concrete cases through it and reported the faults they
 could show, each with its failing case. Rows R1 to R15 are their findings, and rows
 M1 to M4 are faults that the protocol models found later in the same plan. Rows S1
 to S6 come from a second reading of the plan against the requirements, after the RTL
-freeze. Each was run on the design as it then stood. Runs are
+freeze, and row S7 from a reading of the signed-off design. Each was run on the design as it then stood. Runs are
 the testbench's, named as the bench selects them, and model cases are in
 ``tests/cases``.
 
@@ -237,6 +237,17 @@ the testbench's, named as the bench selects them, and model cases are in
      - After a fatal error no response is matched or counted, and no release or
        hand-off is started, until ``rst_n``.
      - ``ecc``
+   * - S7
+     - Link 0's partner has 16 VC0 buffers and software has written 16 to
+       ``CREDIT_LIMIT0`` VC0. ``rst_n`` is pulsed alone in mid-traffic. ``CONTROL``
+       returned to 1 and the limit to 32, so intake reopened after the drain and up
+       to 32 VC0 flits could be sent into 16 buffers, unless a register write landed
+       inside the drain. Power-up had the same exposure.
+     - high
+     - The intake enable resets to 0: after every ``rst_n`` both ``reqN_ready`` stay
+       low until software has written the limits and set it. Every run enables intake
+       after each reset.
+     - ``core_reset``
 
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change

@@ -83,8 +83,9 @@ is followed by a drain of 128 cycles in which the block accepts no request. Each
 partner must answer every flit within 100 cycles, so that nothing from before the reset
 arrives after the drain. The block counts credits itself: a partner sends no initial
 credits, needs no reset with the block, and returns one credit a flit. ``CREDIT_LIMIT``
-must hold each partner's buffer count a VC, and returns to 32 on ``rst_n``, so a
-partner with fewer buffers needs intake held off until software has written it. After a return from shift to
+must hold each partner's buffer count a VC, and returns to 32 on ``rst_n``. The intake
+enable in ``CONTROL`` returns to 0 on every ``rst_n``, power-up included, so the block
+accepts no request after a reset until software has written the limits and set it. After a return from shift to
 functional mode both resets must be applied.
 
 Timing views

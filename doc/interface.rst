@@ -368,8 +368,11 @@ during the drain that follows it are dropped.
 The partner sends no initial credits: it returns one credit for each flit, once the
 flit has left its buffer. A partner that drops the credits of its held flits at a reset
 of this block needs nothing more, because ``rst_n`` sets every count to zero.
-``CREDIT_LIMIT`` returns to 32 a VC on ``rst_n``, so for a partner with fewer buffers
-software keeps intake disabled after ``rst_n`` until it has written the limits. A limit change applies from the next grant. A lowered limit
+``CREDIT_LIMIT`` returns to 32 a VC on ``rst_n`` and ``CONTROL`` returns to 0, so after
+every ``rst_n``, power-up included, both ``reqN_ready`` stay low until software has
+written the limits that match the partners' buffers and then set the intake enable. No
+flit is granted before a request has been accepted, so no partner receives more flits
+than the limits that software wrote. A limit change applies from the next grant. A lowered limit
 stops the VC until enough flits have come back, and a raised one lets it issue again
 at once, so no credit is ever lost by a limit change. A limit of 0 stops the VC.
 
@@ -452,9 +455,11 @@ cleared value, so a later read covers every event from the write on.
    * - 0x004
      - ``CONTROL``
      - RW
-     - 0x1
+     - 0x0
      - 0 intake enable. While 0, both ``reqN_ready`` are low. Requests already
-       accepted carry on.
+       accepted carry on. It is 0 after every ``rst_n``, power-up included, so
+       software sets it once it has written the credit limits (see Credits and
+       Resets).
    * - 0x008
      - ``STATUS``
      - RO
@@ -563,9 +568,14 @@ Resets
    Register accesses are served during the drain. The drain outlasts the partners'
    longest answer, so every flit sent before the reset has had its credit returned,
    and dropped, before a new flit can be granted; the partner needs no reset of its
-   own and sends nothing at the end of the drain. The first request can be accepted no later than 136
-   cycles after the first edge at which ``rst_n`` is sampled high. A register access
-   that was waiting during the reset is served after it.
+   own and sends nothing at the end of the drain. Intake stays closed after the drain
+   until software sets the intake enable in ``CONTROL``, whose default is 0: software
+   writes the credit limits and any other setting first. With intake enabled, both
+   ``reqN_ready`` are high, when nothing is waiting, no later than 136 cycles after the
+   first edge at which ``rst_n`` is sampled high and no later than four ``clk`` cycles
+   after the ``cfg_ack`` of the enabling write has risen, whichever is later. A request
+   offered in the first of those cycles is accepted. A register access that was
+   waiting during the reset is served after it.
 
 ``cfg_rst_n`` alone
    The ``cfg_clk`` side returns to idle and ``cfg_ack`` is low. The core side keeps

@@ -193,7 +193,7 @@ Core pipeline
 The conflict table, waiter store, intake, response and release units follow the
 intake path and release loop of the plan. Intake is closed (both ``reqN_ready`` low)
 while ``rst_n`` is low, during the drain, after a fatal error and while the intake
-enable is clear. The waiter store's port serves one access a cycle, and a hand-off
+enable is clear, which it is after every ``rst_n``. The waiter store's port serves one access a cycle, and a hand-off
 read goes ahead of a park write, which waits in the two-entry write buffer. One
 hand-off read is made a cycle. A park waits at lookup while the write buffer is full.
 A hand-off read of a slot with a buffered write takes the newest buffered write of

@@ -129,7 +129,9 @@ module reg_port #(
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      intake_enable <= 1'b1;
+      // Intake stays closed after every core reset until software has written
+      // the credit limits and enabled it (design review row S7).
+      intake_enable <= 1'b0;
       link_mask[0] <= 32'h5555_5555;
       link_mask[1] <= 32'hAAAA_AAAA;
       socket_mask[0] <= 32'h4924_9249;
