@@ -87,3 +87,11 @@ max = 7
 [[goal]]
 figure = "bench_empty_issue_cycles"
 max = 6
+
+# OUTLINE
+# Die of the frozen RTL at 48% placed utilization: 134.784 x 215.730 um.
+
+[[goal]]
+figure = "die_area_um2"
+min = 28800
+max = 29350
