@@ -628,5 +628,25 @@ Scan
 
 In shift mode (``scan_en`` high) every flop but the first stage of each synchronizer
 shifts, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Clock gates are forced open
-by ``scan_en`` and the memories are disabled while it is high. After a return to
-functional mode, the block must be reset with ``rst_n`` and ``cfg_rst_n``.
+by ``scan_en`` and the memories are disabled while it is high.
+
+After a return to functional mode (``scan_en`` low) the block must be reset with both
+resets, and ``cfg_rst_n`` must be held low for at least four ``cfg_clk`` cycles before
+``rst_n`` is first sampled high. The two may overlap. The block then behaves as after
+power-up: intake stays closed until software has written the credit limits and set the
+intake enable, and a register access that starts in the first cycle after
+``cfg_rst_n`` rises is served.
+
+A return followed by one reset alone leaves the other side in the state that the last
+shift left in its flops:
+
+- ``rst_n`` alone: the core side is at its defaults, as after any ``rst_n``. The
+  ``cfg_clk`` side keeps its shifted state. Where that state holds an access in flight,
+  or a request sampled at the port, the core side makes one access after the reset,
+  with the shifted direction, address and data, or with those on the port in the first
+  functional cycle. A write sets the register it names, and ``cfg_ack`` can rise once
+  without a request. No other access is made without a request.
+- ``cfg_rst_n`` alone: the ``cfg_clk`` side is idle, and register accesses are served.
+  The core side keeps the shifted state, which need not be one that functional
+  operation reaches, so no output of the core domain is defined until ``rst_n``. A
+  read of a configuration register returns the value that the shift left in it.
