@@ -141,7 +141,7 @@
     endfunction
 
     // RESET SEQUENCES
-    task start_run();
+    task start_run(bit enable = 1'b1);
       bit [31:0] id;
       rst_n = 1'b0;
       cfg_rst_n = 1'b0;
@@ -149,7 +149,7 @@
       cfg_rst_n = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
-      wait_for_intake();
+      if (enable) enable_intake();
       reg_read(REG_ID, id);
       if (id[31:8] != 0 || id[7:0] < 32 || id[7:0] > 48) fail($sformatf("ID reads %h", id));
       else model.ct_entries = id[7:0];
@@ -162,8 +162,46 @@
       rst_n = 1'b1;
     endtask
 
-    task wait_for_intake();
-      wait_until_cycle(reset_high_cycle + FIRST_ACCEPT_CYCLES + 4);
+    // The limits that match the partner's buffers, counting a shrink still to come.
+    function bit [31:0] partner_limits(int link);
+      bit [31:0] value = '0;
+      for (int v = 0; v < VCS; v++) begin
+        int size = (partner.buffer_next_edge[link][v] != 0) ? partner.buffer_next[link][v] : partner.buffer_size[link][v];
+        value[8 * v +: 8] = 8'(size);
+      end
+      return value;
+    endfunction
+
+    // INTAKE ENABLE
+    // Software writes every limit that differs from the partner's buffers, then sets
+    // CONTROL. A probe is offered on an idle port in the cycle before the deadline
+    // edge and must be accepted at that edge.
+    task enable_intake(request_record probe = null, int probe_port = 1);
+      longint offer_edge = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        bit [15:0] address = REG_CREDIT_LIMIT0 + 16'(4 * l);
+        bit [31:0] limits = partner_limits(l);
+        if (limits != shadow[address]) reg_write(address, limits);
+      end
+
+      fork
+        reg_write(REG_CONTROL, 32'h1);
+        if (probe != null) begin
+          @(posedge cfg_ack);
+          offer_edge = enable_deadline(cycle);
+          offer_at(probe_port, probe, offer_edge);
+        end
+      join
+
+      if (probe != null) begin
+        wait_accepted(probe, 200);
+        if (offer_edge != ready_deadline) fail($sformatf("probe offered for edge %0d, deadline %0d", offer_edge, ready_deadline));
+        if (probe.accept_cycle != offer_edge) begin
+          fail($sformatf("tag %0d offered for the first ready edge %0d after rst_n was accepted at %0d", probe.tag,
+                         offer_edge, probe.accept_cycle));
+        end
+      end
+      wait_until_cycle(ready_deadline);
     endtask
 
     // COUNTERS

@@ -1,5 +1,6 @@
     // REGISTER ACCESS
     longint accepted_at_acknowledge;
+    longint acknowledge_edge;  // core edge count when cfg_ack of the last access rose
 
     // With start_now the request rises at once, which must be at a falling edge of cfg_clk.
     task reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
@@ -29,6 +30,7 @@
         end
       end while (cfg_ack !== 1'b1);
       rdata = cfg_rdata;
+      acknowledge_edge = acknowledge_rise_edge;
       accepted_at_acknowledge = model.accepted;
       ack_late_allowance = 0;
       if (trace) $display("trace %0d register %s %h data %h", cycle, write ? "write" : "read", address, write ? wdata : rdata);
@@ -91,10 +93,24 @@
       end
       if (word_address == REG_CONTROL) begin
         intake_enabled = next_value[0];
-        intake_settle_cycle = cycle + 4;
+        intake_settle_cycle = acknowledge_edge + ENABLE_ACCEPT_CYCLES + 1;
+        if (intake_enabled && ready_deadline == NO_EDGE) begin
+          enable_acknowledge_edge = acknowledge_edge;
+          ready_deadline = enable_deadline(acknowledge_edge);
+          if (trace) $display("trace %0d intake enabled, cfg_ack at edge %0d, both ports ready by edge %0d", cycle,
+                              acknowledge_edge, ready_deadline);
+        end
       end
       if (is_counter(word_address)) clear_model_counter(word_address);
     endtask
+
+    // Both ports are ready from the later of the two bounds after rst_n, and a request
+    // offered in the cycle before that edge is accepted at it.
+    function longint enable_deadline(longint enable_acknowledge);
+      longint after_reset = reset_high_cycle + FIRST_ACCEPT_CYCLES + 1;
+      longint after_write = enable_acknowledge + ENABLE_ACCEPT_CYCLES + 1;
+      return (after_write > after_reset) ? after_write : after_reset;
+    endfunction
 
     function void clear_model_counter(bit [15:0] address);
       case (address)

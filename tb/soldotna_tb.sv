@@ -122,7 +122,7 @@ module soldotna_tb;
   int low_edges;
   bit reset_acted;
   longint reset_high_cycle;
-  bit ready_seen[2];
+  longint first_ready_edge[2];
   int quiet_edges;
   bit finished;
   bit trace;
@@ -133,8 +133,15 @@ module soldotna_tb;
   bit [13:0] line_serial;
 
   // INTAKE EXPECTATION
+  // After every rst_n both ports must be ready by ready_deadline, which the enabling
+  // CONTROL write sets once its cfg_ack has risen.
+  localparam longint NO_EDGE = 64'h7FFF_FFFF_FFFF_FFFF;
   bit intake_enabled;
   longint intake_settle_cycle;
+  longint ready_deadline;
+  bit ready_deadline_checked;
+  longint enable_acknowledge_edge;
+  longint acknowledge_rise_edge;
 
   // REGISTER PORT STATE
   bit [31:0] shadow[bit [15:0]];
@@ -159,15 +166,14 @@ module soldotna_tb;
     low_edges = 0;
     reset_acted = 1'b0;
     reset_high_cycle = 0;
-    ready_seen[0] = 1'b0;
-    ready_seen[1] = 1'b0;
+    first_ready_edge[0] = 0;
+    first_ready_edge[1] = 0;
     quiet_edges = 0;
     finished = 1'b0;
     offer_gap_percent[0] = 0;
     offer_gap_percent[1] = 0;
     line_serial = 14'($urandom);
-    intake_enabled = 1'b1;
-    intake_settle_cycle = 0;
+    acknowledge_rise_edge = 0;
     cfg_low_edges = 0;
     cfg_reset_acted = 1'b0;
     core_low_cfg_edges = 0;
@@ -231,8 +237,9 @@ module soldotna_tb;
       if (low_edges > 0) begin
         low_edges = 0;
         reset_high_cycle = cycle;
-        ready_seen[0] = 1'b0;
-        ready_seen[1] = 1'b0;
+        if (trace) $display("trace %0d rst_n sampled high", cycle);
+        first_ready_edge[0] = 0;
+        first_ready_edge[1] = 0;
         quiet_edges = 0;
       end
       if (reset_acted) monitor_edge(accepted);
@@ -254,8 +261,7 @@ module soldotna_tb;
   endfunction
 
   function automatic bit intake_expected_open();
-    return intake_enabled && !model.fatal && cycle >= intake_settle_cycle
-           && cycle > reset_high_cycle + FIRST_ACCEPT_CYCLES + 4;
+    return intake_enabled && !model.fatal && cycle >= intake_settle_cycle && cycle >= ready_deadline;
   endfunction
 
   function automatic bit intake_expected_closed();
@@ -277,16 +283,25 @@ module soldotna_tb;
 
     // READY RULES
     for (int p = 0; p < 2; p++) begin
-      if (req_ready[p] === 1'b1) ready_seen[p] = 1'b1;
+      if (req_ready[p] === 1'b1 && first_ready_edge[p] == 0) first_ready_edge[p] = cycle;
     end
     if (since_high <= DRAIN_CYCLES) begin
       if (req_ready !== 2'b00) fail($sformatf("req ready %b during the drain after rst_n", req_ready));
       if (rel_valid !== 2'b00) fail("release during the drain after rst_n");
       if (lnk_valid !== '0) fail("flit during the drain after rst_n");
     end
-    if (since_high == FIRST_ACCEPT_CYCLES + 1 && intake_enabled && !model.fatal) begin
-      for (int p = 0; p < 2; p++) begin
-        if (!ready_seen[p]) fail($sformatf("port %0d not ready %0d cycles after rst_n", p, FIRST_ACCEPT_CYCLES));
+
+    // The deadline can be set a few edges late, once the test has seen cfg_ack, so
+    // the first ready edge is kept and judged then.
+    if (!ready_deadline_checked && cycle >= ready_deadline) begin
+      ready_deadline_checked = 1'b1;
+      if (intake_enabled && !model.fatal) begin
+        for (int p = 0; p < 2; p++) begin
+          if (first_ready_edge[p] == 0 || first_ready_edge[p] > ready_deadline) begin
+            fail($sformatf("port %0d not ready at edge %0d, %0d cycles after rst_n and %0d after the enabling cfg_ack",
+                           p, ready_deadline, ready_deadline - reset_high_cycle, ready_deadline - enable_acknowledge_edge));
+          end
+        end
       end
     end
     if (intake_expected_closed() && req_ready !== 2'b00) begin
@@ -379,6 +394,8 @@ module soldotna_tb;
   endfunction
 
   // REGISTER PORT MONITOR
+  always @(posedge cfg_ack) acknowledge_rise_edge = cycle;
+
   always @(posedge cfg_clk) begin
     if (rst_n !== 1'b1) core_low_cfg_edges++;
     else core_low_cfg_edges = 0;
@@ -426,8 +443,11 @@ module soldotna_tb;
       shadow[REG_REGION0 + 4 * l] = DEFAULT_REGION;
     end
     shadow[REG_ECC_INJECT] = '0;
-    intake_enabled = 1'b1;
+    intake_enabled = DEFAULT_CONTROL[0];
     intake_settle_cycle = 0;
+    ready_deadline = NO_EDGE;
+    ready_deadline_checked = 1'b0;
+    enable_acknowledge_edge = 0;
   endfunction
 
   function automatic masks_t shadow_masks();
@@ -453,7 +473,8 @@ module soldotna_tb;
     return value;
   endfunction
 
-  // Status predicted from the model. Intake open waits for the drain and the enable.
+  // Status predicted from the model. Intake open waits for the drain and the enable,
+  // which is clear after every rst_n.
   function automatic bit [31:0] expected_status();
     bit [31:0] status = '0;
     status[STATUS_FATAL] = model.fatal;

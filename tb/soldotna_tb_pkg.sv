@@ -9,7 +9,8 @@ package soldotna_tb_pkg;
   localparam int WAITER_SLOTS = 256;
   localparam int QUEUE_FLITS = 128;
   localparam int DRAIN_CYCLES = 128;
-  localparam int FIRST_ACCEPT_CYCLES = 136;
+  localparam int FIRST_ACCEPT_CYCLES = 136;  // rst_n sampled high to both ports ready
+  localparam int ENABLE_ACCEPT_CYCLES = 4;  // enabling write's cfg_ack to both ports ready
   localparam int PARTNER_CREDITS = 32;
   localparam int ACK_CYCLES = 16;
   localparam int CREDIT_LAG = 4;
@@ -43,7 +44,7 @@ package soldotna_tb_pkg;
   localparam int STATUS_OPEN = 2;
 
   // REGISTER DEFAULTS
-  localparam bit [31:0] DEFAULT_CONTROL = 32'h1;
+  localparam bit [31:0] DEFAULT_CONTROL = 32'h0;
   localparam bit [31:0] DEFAULT_WAITER_CAP = 32'd32;
   localparam bit [31:0] DEFAULT_CREDIT_LIMIT = 32'h0020_2020;
   localparam bit [31:0] DEFAULT_REGION = 32'h0020_3030;

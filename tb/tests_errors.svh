@@ -198,7 +198,7 @@
       if (!model.fatal) fail("no poisoned flit after an uncorrectable injection");
       reg_expect(REG_STATUS, 32'h1, "STATUS after an uncorrectable error");
       core_reset(6);
-      wait_for_intake();
+      enable_intake();
       check_quiet_registers("after rst_n cleared a fatal error");
     endtask
 

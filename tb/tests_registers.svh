@@ -40,7 +40,7 @@
         endcase
         reg_write(addresses[k], value);
       end
-      reg_write(REG_CONTROL, DEFAULT_CONTROL);
+      reg_write(REG_CONTROL, 32'h1);
     endtask
 
     task regport_traffic(int size, bit [45:0] hot);
@@ -88,12 +88,15 @@
       request_record batch[$];
 
       watchdog_cycles = 120000;
-      start_run();
+      start_run(1'b0);
 
       // DEFAULTS
+      // Intake stays closed after power-up until software enables it.
       expect_shadow("default");
       check_quiet_registers("after reset");
       reg_expect(REG_ID, 32'(model.ct_entries), "ID");
+      enable_intake();
+      reg_expect(REG_STATUS, expected_status(), "STATUS with intake enabled");
 
       // DISTINCT VALUES IN EVERY REGISTER
       writable_registers(addresses);
@@ -284,16 +287,107 @@
     // CORE RESET ALONE
     task test_core_reset();
       request_record batch[$];
+      request_record aside[$];
+      request_record probe;
+      request_record late;
       bit [45:0] held_lines[$];
       bit [45:0] line;
       bit [31:0] value;
 
       watchdog_cycles = 60000;
-      start_run();
+
+      // POWER-UP WITH 16 VC0 BUFFERS ON LINK 0
+      // The cache offers on both ports from the first cycle after the reset. Nothing may
+      // be accepted before the enabling write, and the partner, which keeps every flit,
+      // must then receive exactly the 16 that the written limit allows.
+      partner.set_buffer(0, 0, 16, 1);
+      partner.hold_credits(0, 0);
+      for (int k = 0; k < 24; k++) begin
+        batch.push_back(new_request(address_for_link(0), 0, 0));
+        send(k % 2, batch[k]);
+      end
+      start_run(1'b0);
+      wait_until_cycle(reset_high_cycle + DRAIN_CYCLES + 1);
+      reg_expect(REG_CONTROL, 32'h0, "CONTROL after power-up");
+      reg_expect(REG_STATUS, 32'h0, "STATUS after power-up with intake closed");
+      if (model.accepted != 0) fail($sformatf("%0d requests accepted after power-up before intake was enabled", model.accepted));
+      enable_intake();
+      for (int p = 0; p < 2; p++) begin
+        if (!batch[p].accepted || batch[p].accept_cycle > ready_deadline) begin
+          fail($sformatf("port %0d request offered since power-up not accepted by edge %0d", p, ready_deadline));
+        end
+      end
+      wait_all_accepted();
+      wait_cycles(60);
+      expect_issued(batch, 16, "link 0 VC 0 after power-up with a limit of 16");
+      if (partner.occupancy[0][0] != 16) fail($sformatf("link 0 VC 0 partner holds %0d flits, expected 16", partner.occupancy[0][0]));
+      unblock_vc(0, 0);
+      foreach (batch[k]) wait_released(batch[k]);
+      wait_quiescent();
+
+      // MID-TRAFFIC RESET WITH 16 VC0 BUFFERS ON LINK 0
+      // Returns trickle back, so link 0 VC 0 stays at its limit of 16 while the other
+      // links run. After rst_n the partner lets its flits go within the drain and then
+      // keeps every later flit, so a VC reopened at the default limit of 32 would overrun
+      // it. The rest of the traffic is set aside, so that port 1 is idle for the probe at
+      // the first edge at which both ports must be ready.
+      batch.delete();
+      partner.hold_credits(0, 0);
+      for (int k = 0; k < 96; k++) begin
+        batch.push_back(new_request(address_for_link(0), 0, 0));
+        send(k % 2, batch[k]);
+        send(1 - k % 2, new_request(address_for_link(1 + k % 3), random_vc(), partner_count()));
+      end
+      for (int k = 0; k < 40; k++) begin
+        wait_cycles(6);
+        partner.return_held(0, 0, 1);
+      end
+      wait_cycles(12);
+      if (partner.occupancy[0][0] != 16) begin
+        fail($sformatf("link 0 VC 0 partner holds %0d flits when rst_n falls, expected 16", partner.occupancy[0][0]));
+      end
+      core_reset(4);
+      for (int p = 0; p < 2; p++) begin
+        foreach (pending[p][k]) aside.push_back(pending[p][k]);
+        pending[p].delete();
+      end
+      unblock_vc(0, 0);
+      wait_cycles(40);
+      if (partner.occupancy[0][0] != 0) fail($sformatf("link 0 VC 0 partner still holds %0d flits in the drain", partner.occupancy[0][0]));
+      partner.hold_credits(0, 0);
+      batch.delete();
+      probe = new_request(address_for_link(0), 0, 0);
+      batch.push_back(probe);
+      offer_at(0, probe, reset_high_cycle + DRAIN_CYCLES + 1);
+      for (int k = 0; k < 23; k++) begin
+        batch.push_back(new_request(address_for_link(0), 0, 0));
+        send(0, batch[$]);
+      end
+      wait_cycles(2);
+      reg_expect(REG_CONTROL, 32'h0, "CONTROL after rst_n in mid-traffic");
+      reg_expect(REG_STATUS, 32'h0, "STATUS after the drain with intake closed");
+      if (probe.accepted) fail($sformatf("tag %0d offered in the first cycle after the drain accepted with intake closed", probe.tag));
+      if (model.accepted != 0) fail($sformatf("%0d requests accepted after rst_n before intake was enabled", model.accepted));
+      late = new_request(address_for_link(0), 0, 0);
+      batch.push_back(late);
+      enable_intake(late, 1);
+      if (probe.accept_cycle > ready_deadline) fail($sformatf("tag %0d offered since the drain accepted after edge %0d", probe.tag, ready_deadline));
+      wait_all_accepted();
+      wait_cycles(60);
+      expect_issued(batch, 16, "link 0 VC 0 after a mid-traffic rst_n with a limit of 16");
+      if (partner.occupancy[0][0] != 16) fail($sformatf("link 0 VC 0 partner holds %0d flits, expected 16", partner.occupancy[0][0]));
+      unblock_vc(0, 0);
+      foreach (batch[k]) wait_released(batch[k]);
+      foreach (aside[k]) send(k % 2, aside[k]);
+      foreach (aside[k]) wait_released(aside[k]);
+      wait_quiescent();
+      reg_write(REG_CREDIT_LIMIT0, DEFAULT_CREDIT_LIMIT);
+      check_quiet_registers("after the reset with 16 VC0 buffers");
 
       // A partner buffer of 8 on link 0 VC 0, full when rst_n falls. Its credits come back
       // during the reset and are dropped. The limit returns to its default with rst_n, so
-      // it is written again before traffic.
+      // software writes it again before it enables intake.
+      batch.delete();
       reg_write(REG_CREDIT_LIMIT0, 32'h0020_2008);
       for (int k = 0; k < 8; k++) begin
         batch.push_back(new_request(address_for_link(0), 0, 1));
@@ -313,15 +407,13 @@
       @(negedge cfg_clk);
       reg_access(1'b0, REG_STATUS, 0, value, 1'b1);
       if (value !== 32'h2) fail($sformatf("STATUS reads %h during the drain, expected 2", value));
-      reg_write(REG_CREDIT_LIMIT0, 32'h0020_2008);
-      partner.set_buffer(0, 0, 8, cycle);
       partner.hold_credits(0, 0);
       batch.delete();
       for (int k = 0; k < 20; k++) begin
         batch.push_back(new_request(address_for_link(0), 0, 0));
         send(k % 2, batch[k]);
       end
-      wait_for_intake();
+      enable_intake();
       expect_shadow("after rst_n");
       wait_cycles(100);
       expect_issued(batch, 8, "link 0 VC 0 after a reset with a partner buffer of 8");
@@ -346,7 +438,7 @@
       wait_cycles(20);
       core_reset(4);
       for (int v = 0; v < VCS; v++) partner.discard_buffer(0, v);
-      wait_for_intake();
+      enable_intake();
       every_vc_to_limit("after rst_n with credits never returned");
       wait_quiescent();
       check_quiet_registers("after rst_n with credits never returned");
@@ -376,7 +468,7 @@
           reg_write(REG_WAITER_CAP, 7);
         end
       join
-      wait_for_intake();
+      enable_intake();
       expect_shadow("after a long rst_n");
       wait_quiescent();
       check_quiet_registers("after a long rst_n");
@@ -391,7 +483,7 @@
       end
       wait_cycles(180);
       core_reset(4);
-      wait_for_intake();
+      enable_intake();
       wait_quiescent();
       partner.response_latest = 16;
       check_quiet_registers("at the end of the core reset run");
