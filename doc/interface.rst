@@ -456,7 +456,8 @@ cleared value, so a later read covers every event from the write on.
      - ``CONTROL``
      - RW
      - 0x0
-     - 0 intake enable. While 0, both ``reqN_ready`` are low. Requests already
+     - 0 intake enable. While 0, both ``reqN_ready`` are low, from the fifth ``clk``
+       edge after ``cfg_ack`` of the write that clears it rises. Requests already
        accepted carry on. It is 0 after every ``rst_n``, power-up included, so
        software sets it once it has written the credit limits (see Credits and
        Resets).
@@ -570,11 +571,13 @@ Resets
    and dropped, before a new flit can be granted; the partner needs no reset of its
    own and sends nothing at the end of the drain. Intake stays closed after the drain
    until software sets the intake enable in ``CONTROL``, whose default is 0: software
-   writes the credit limits and any other setting first. With intake enabled, both
-   ``reqN_ready`` are high, when nothing is waiting, no later than 136 cycles after the
-   first edge at which ``rst_n`` is sampled high and no later than four ``clk`` cycles
-   after the ``cfg_ack`` of the enabling write has risen, whichever is later. A request
-   offered in the first of those cycles is accepted. A register access that was
+   writes the credit limits and any other setting first. Once intake is enabled,
+   a request offered on a port with nothing waiting is accepted at the latest at the
+   137th ``clk`` edge after the first one at which ``rst_n`` is sampled high, or at the
+   fifth ``clk`` edge after ``cfg_ack`` of the enabling write rises, whichever is later.
+   A write that the core side made just before ``rst_n`` fell, and whose ``cfg_ack``
+   comes during the reset, is undone by the reset like any other setting, so software
+   enables intake again after each reset. A register access that was
    waiting during the reset is served after it.
 
 ``cfg_rst_n`` alone
