@@ -97,6 +97,30 @@ check-gds-case:
 		|| { echo "the GDS check missed or added faults on the bad case"; exit 1; }
 	@echo "GDS check failed the bad case as expected"
 
+# ABSTRACT CHECK
+# The abstract against the die, the netlist's ports, the pin order, the
+# reserved M7 tracks and the supply straps. The kept bad case has a die,
+# ports and faults of its own, and must fail with exactly its listed faults.
+
+.PHONY: check-abstract check-abstract-case
+
+ABSTRACT_CASE := tests/cases/abstract_faults
+ABSTRACT_CHECK = $(PYTHON_EXE) scripts/check_abstract.py --settings flow/settings.tcl \
+	--pin-order flow/pin_order.csv --tech-lef $(TECH_LEF)
+
+check-abstract: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v
+	$(ABSTRACT_CHECK) $< --top $(TOP) --def $(PNR_DIR)/final.def --netlist $(VIEW_DIR)/$(TOP).v
+
+check-abstract-case: $(TECH_LEF)
+	@mkdir -p $(VIEW_DIR)/cases
+	@if $(ABSTRACT_CHECK) $(ABSTRACT_CASE).lef --top abstract_faults --def $(ABSTRACT_CASE).def \
+		--netlist $(ABSTRACT_CASE).v > $(VIEW_DIR)/cases/check_abstract.log 2>&1; then \
+		echo "the abstract check passed a bad case"; exit 1; fi
+	@grep '^FAIL' $(VIEW_DIR)/cases/check_abstract.log | sort > $(VIEW_DIR)/cases/check_abstract.found
+	@sort $(ABSTRACT_CASE).expected | diff - $(VIEW_DIR)/cases/check_abstract.found \
+		|| { echo "the abstract check missed or added faults on the bad case"; exit 1; }
+	@echo "abstract check failed the bad case as expected"
+
 # SLVT SHARE
 # The specification allows SLVT in at most 32% of the cells.
 
@@ -126,17 +150,20 @@ clock-skew: $(PNR_DIR)/final.odb
 	done
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, SPEF and Liberty of each corner, constraints and
-# pin order. The timing views are written from constraints without the
-# driving cells, one corner a session.
+# GDS, abstract, netlist, SPEF and Liberty of each corner, the constraints as
+# written and as a timer reads them alone, and the pin order. The timing views
+# are written from constraints without the driving cells, one corner a session.
 
 VIEW_CORNERS := SS TT FF
 VIEW_SDC_DIR := $(VIEW_DIR)/model_sdc
 corner_lib_files = $(if $(filter SS,$(1)),$(LIB_FILES),$(if $(filter FF,$(1)),$(FAST_LIB_FILES),$(TYPICAL_LIB_FILES)))
 
+VIEW_MODES := func shift
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_DIR)/sdc/$(TOP)_$(mode)_%.sdc))
+
 VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
 	$(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.spef) \
-	$(SDC_FILES:constraints/%=$(VIEW_DIR)/constraints/%) $(VIEW_DIR)/pin_order.csv
+	$(SDC_FILES:constraints/%=$(VIEW_DIR)/constraints/%) $(VIEW_SDC) $(VIEW_DIR)/pin_order.csv
 
 views: $(VIEW_FILES)
 
@@ -179,3 +206,46 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb $(VIEW_SDC_DIR)/$(TOP)_func.sdc f
 		VIEW_LIB_FILES="$(call corner_lib_files,$*)" VIEW_SDC=$(VIEW_SDC_DIR)/$(TOP)_func.sdc \
 		$(PNR) flow/abstract.tcl > $(VIEW_DIR)/timing_$*.log 2>&1 \
 		|| { tail -n 20 $(VIEW_DIR)/timing_$*.log; rm -f $@; exit 1; }
+
+# CLOCK GATE ARCS
+# The kit's clock gates condition their falling arc on (ENA) + (!ENA * SE).
+# With scan_en held high OpenSTA then drops the gate's other arcs, so in the
+# shift mode no rising edge reaches the registers behind a gate. The open
+# timer reads copies of the sequential libraries without that condition.
+LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+TIMER_LIB_DIR := $(KIT_DIR)/timer_liberty
+timer_lib_files = $(foreach lib,$(call corner_lib_files,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TIMER_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMER_LIBS := $(filter $(TIMER_LIB_DIR)/%,$(foreach corner,$(VIEW_CORNERS),$(call timer_lib_files,$(corner))))
+
+$(TIMER_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+
+# Constraints that a timer reads with no other file, one for each mode and
+# corner. Their port budgets count from the reference pins that sign-off
+# chooses, so openroad reads the final DEF with one corner loaded and the
+# source constraints through the sign-off procedures. With all corners loaded, or in the
+# place-and-route tool, other pins were chosen and port slack moved by up to
+# 1.9 ps.
+VIEW_TIMER := openroad -threads 1 -no_init -no_splash -exit
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEW_DIR)/sdc/$(TOP)_%.sdc: $(PNR_DIR)/final.odb $(SDC_FILES) flow/view_sdc.tcl $(TIMER_LIBS)
+	@mkdir -p $(@D)
+	@echo "views: flow/view_sdc.tcl writes $@"
+	@$(PNR_ENV) VIEW_SOURCE_SDC=constraints/$(TOP)_$(call view_mode,$*).sdc VIEW_CORNER=$(call view_corner,$*) \
+		VIEW_LIB_FILES="$(call timer_lib_files,$(call view_corner,$*))" VIEW_OUTPUT=$@ \
+		$(VIEW_TIMER) flow/view_sdc.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# Slack of each mode and corner from the generated constraints in sta, with
+# the netlist, SPEF and Liberty alone, against the source constraints read on
+# the layout as sign-off reads them, and against the flow's final report
+.PHONY: view-sdc-compare
+view-sdc-compare: $(VIEW_SDC) $(VIEW_DIR)/$(TOP).v $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.spef)
+	$(PYTHON_EXE) scripts/view_sdc_compare.py --top $(TOP) --views $(VIEW_DIR) \
+		--def $(PNR_DIR)/final.def --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+		--flow-log $(PNR_DIR)/final.log --output $(REPORT_DIR)/view_sdc_compare \
+		--source-sdc $(foreach mode,$(VIEW_MODES),$(mode)=constraints/$(TOP)_$(mode).sdc) \
+		--libs $(foreach corner,$(VIEW_CORNERS),$(corner)="$(call timer_lib_files,$(corner))")

@@ -1,0 +1,197 @@
+Hand-off constraints that stand alone
+=====================================
+
+The block's constraints count every port budget from ``at_mean_arrival``, a proc of
+the sign-off command's SDC procedures, which they source. Where that command is not
+installed they cannot be read. ``make views`` now also writes constraints that a
+timer reads with nothing else, one file for each mode and corner:
+``build/views/sdc/soldotna_MODE_CORNER.sdc`` (func and shift, at SS, TT and FF).
+
+How they are made
+-----------------
+
+``flow/view_sdc.tcl`` reads the final DEF with one corner's Liberty and SPEF, and
+then the mode's source constraints through the sign-off procedures, as sign-off reads them. It
+keeps the reference pin that each call of ``at_mean_arrival`` returns. It then runs
+the same constraint files once more in a separate Tcl interpreter, in which each
+constraint command writes itself out, each object query stays as written, and
+``at_mean_arrival`` answers with the kept pin. The files therefore hold the same
+clocks, uncertainties, derates (the memories' double derate included), drivers,
+loads, case analysis and exceptions, with the source's comments, and each port
+budget carries an explicit ``-reference_pin``.
+
+Reference pins chosen on the old layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``cfg_clk``
+   * - SS
+     - ``u_ws.g_row[146].row_value[1]$_DFF_P_/CLK``
+     - ``u_reg.u_handshake.held_wdata[13]$_DFFE_PP_/CLK``
+   * - TT
+     - ``u_ct.stage_two_socket[2]$_DFF_P_/CLK``
+     - ``u_reg.u_handshake.cfg_rdata[17]$_DFFE_PP_/CLK``
+   * - FF
+     - ``u_ct.g_entry[9].u_entry.tag[3]$_DFFE_PP_/CLK``
+     - ``u_reg.u_handshake.held_word[4]$_DFFE_PP_/CLK``
+
+Both modes chose the same pins.
+
+Why one file a corner
+---------------------
+
+The sign-off procedure picks the register whose clock arrival, midway between early and late,
+lies nearest the mean at every corner that the session has loaded. Sign-off loads
+one corner a session, so its pin changes with the corner. We first wrote one file a
+mode, from a session with all three corners loaded. Its pins lay within 0.42 ps of
+each corner's mean, but a pin's early and late arrivals spread differently from
+another's. At FF, for example:
+
+.. code-block:: text
+
+   u_ct.g_entry[12].u_entry.valid$_DFF_P_/CLK   (clk ^) r 153.03:179.73   all corners
+   u_ct.g_entry[9].u_entry.tag[3]$_DFFE_PP_/CLK (clk ^) r 151.14:181.33   FF alone
+
+Port paths then moved by 1.6 to 1.9 ps at TT and FF, beyond the 1 ps that we allow,
+so a single file a mode could not give sign-off's figures.
+
+The pins are resolved in openroad, not in the place-and-route tool. The sign-off procedures have
+a branch of their own for that tool, which averages another set of registers. On this
+layout its ``cfg_clk`` mean at SS was 271.03 ps against 272.23 ps in openroad, and
+it chose other pins at every corner.
+
+Clock gate arcs
+---------------
+
+The kit's clock gates condition their falling arc on ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held high, OpenSTA then passes no rising edge through a gate, so in the
+shift mode the registers behind the 1,297 gates lose their clock. Without a fix, sta
+gave 10.94 ps of hold at FF in the shift mode where the flow gives 5.64 ps, because
+the worst path (``u_ct.g_entry[19].u_entry.address[42]`` into the scan input of
+``u_ct.g_entry[0].u_entry.address[42]``) was not timed. The generator and the
+comparison read copies of the sequential libraries without that condition
+(``build/kit/timer_liberty``). A timer that reads the hand-off views needs the same
+copies. This is a matter of the Liberty files, not of the constraints.
+
+Comparison
+----------
+
+``make view-sdc-compare`` times each mode and corner three ways and fails when a
+figure differs by more than 1 ps:
+
+- views: sta with the final netlist, the corner's SPEF, the Liberty files and the
+  generated file alone;
+- source: openroad on the final DEF with the same SPEF and Liberty, reading the
+  source constraints through the sign-off procedures, one corner a session;
+- flow: the final stage's report (SS and FF only).
+
+Figures from the old layout (commit ``c4b6af3``, ``route_credits``), not the layout
+that will be handed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: flow / source / views (ps)
+     - Hold: flow / source / views (ps)
+   * - func SS
+     - 33.6 / 33.134 / 33.134
+     - 25.2 / 25.132 / 25.132
+   * - func TT
+     - not reported / 246.007 / 246.007
+     - not reported / 15.810 / 15.810
+   * - func FF
+     - 365.3 / 363.607 / 363.607
+     - 5.6 / 5.705 / 5.705
+   * - shift SS
+     - 4,791.2 / 4,791.194 / 4,791.194
+     - 25.2 / 25.132 / 25.132
+   * - shift TT
+     - not reported / 4,859.349 / 4,859.349
+     - not reported / 15.810 / 15.810
+   * - shift FF
+     - 4,889.4 / 4,893.678 / 4,893.678
+     - 5.6 / 5.705 / 5.705
+
+The comparison also takes the worst slack from the inputs and to the outputs for
+each clock, setup and hold, which depend on the reference pins. The generated files
+gave the source's figure in all 60 of them, to the thousandth of a ps.
+
+What failed
+-----------
+
+Two figures of the flow's report differ from the others, so the target failed on
+this layout:
+
+.. code-block:: text
+
+   FAIL func FF setup: views 363.607 ps, flow 365.300 ps
+   FAIL shift FF setup: views 4893.678 ps, flow 4889.400 ps
+
+- ``func FF`` setup is the input path from ``req1_data[14]`` to
+  ``u_in1.main_hash[0]``. The final stage reads all four scenes in one session, and
+  its fast scenes' constraints are read with the slow scenes already loaded, so
+  their reference pin (``u_ct.match[1][25]$_DFFE_PP_/CLK``) serves SS and FF
+  together. Sign-off, at FF alone, takes the FF pin above, whose late arrival is
+  1.9 ps later (181.33 against 179.47 ps).
+- ``shift FF`` setup is the path from ``u_reg.u_handshake.held_wdata[17]`` into the
+  lockup latch ``scan_lockup_7``, launched on the rising and captured on the falling
+  edge of ``cfg_clk``. The place-and-route tool credits 12.19 ps of clock
+  reconvergence pessimism there and OpenSTA 16.42 ps. The path has 4.9 ns of slack.
+
+Both lie in the flow's report, not in the constraints. The first would go if the
+final stage timed each corner in a session of its own or read the generated files.
+The second is a difference between the two timers.
+
+Against sign-off itself
+-----------------------
+
+Sign-off extracts its own parasitics, which differ from the flow's SPEF that the
+views hand off, so it chose other reference pins (``u_reg.fatal$_DFFE_PP_/CLK``
+for ``clk`` at SS, for example) and gave other figures. We ran
+``signoff run signoff/soldotna.toml --only slack`` (17 minutes), then generated
+the constraints again with its SPEF in place of the flow's, and timed them in sta
+with that SPEF. The generator chose exactly its pins, and the figures equal its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: sign-off / views (ps)
+     - Hold: sign-off / views (ps)
+   * - func SS
+     - 45.546 / 45.546
+     - 23.685 / 23.685
+   * - func TT
+     - 253.597 / 253.597
+     - 15.548 / 15.548
+   * - func FF
+     - 370.154 / 370.154
+     - 5.770 / 5.770
+   * - shift SS
+     - 4,796.119 / 4,796.119
+     - 23.685 / 23.685
+   * - shift TT
+     - 4,863.913 / 4,863.913
+     - 15.548 / 15.548
+   * - shift FF
+     - 4,894.436 / 4,894.436
+     - 5.770 / 5.770
+
+The reference pins belong to the parasitics that they were resolved on. The
+hand-off files go with the hand-off SPEF, whose setup slack at SS is 12.4 ps below
+sign-off's. Not checked: the Liberty views (``soldotna_CORNER.lib``), which are still
+written from the source constraints through the sign-off procedures.
+
+To rerun on the layout to be handed off, after ``make views``:
+
+.. code-block:: text
+
+   make -j 4 view-sdc-compare
+
+The six generator sessions and the comparison's twelve run single-threaded, four at
+a time, and took 19 minutes on the old layout.
