@@ -68,6 +68,7 @@ $(SDC_FILE): $(SDC_FILES)
 -include model/model.mk
 -include tb/bench.mk
 include scripts/scan.mk
+include scripts/docs.mk
 
 # CONTINUOUS INTEGRATION
 

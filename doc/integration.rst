@@ -1,64 +1,168 @@
 Soldotna-MIS integration notes
 ==============================
 
-Soldotna-MIS is one flat block, placed eight times in the processor, once for each
-home-agent cluster. It uses M1 to M7 only, and the chip keeps one M7 track in three
-across it for its own routing.
+Soldotna-MIS is one flat block on ASAP7, hardened once and placed eight times in the
+processor, one instance for each home-agent cluster. It uses M1 to M7 only, and the
+chip keeps one M7 track in three across it for its own routing. What is seen at the
+ports and registers is specified in "Soldotna-MIS interface".
 
 Placement
 ---------
 
-- The block is placed at an x that is a multiple of 0.192 um.
-- Only R0 and MX are allowed. MY and R180 mirror the x coordinates and would move
-  the reserved tracks off the chip's grid.
-- The die is 134.784 x 215.730 um. Its width is a multiple of 1.728 um and its height
-  a multiple of 0.27 um.
+The block is 134.784 x 215.730 um, with its long edges east and west. Its width is 78
+steps of 1.728 um (three M7 tracks and 32 sites) and its height 799 rows of 0.27 um.
+The block's M7 tracks lie at x = 0.016 + 0.064 n um from its west edge. Every instance
+must be placed at an x that is a multiple of 0.192 um, so that these tracks, and the
+reserved ones among them, fall on the chip's M7 grid.
+
+The abstract declares symmetry about the x axis only, so R0 and MX are the only
+orientations allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Orientation
+     - Allowed
+     - Effect
+   * - R0
+     - yes
+     - as drawn, link 0 at the north end of the east edge
+   * - MX
+     - yes
+     - North and south swap. The reserved tracks and the supply straps keep their x.
+       The west and east pins then run from the south, with link 0 at the south end,
+       the south-edge pins face north, and a feed point at y moves to
+       215.730 - y.
+   * - MY, R180
+     - no
+     - The block's M7 tracks would move to x = 0.048 + 0.064 n, half a track off the
+       chip's grid, and the reserved tracks to x = 0.112 + 0.192 j.
+   * - rotations by 90 degrees
+     - no
+     - M7 would run across the chip's M7, and the long edges would face north and
+       south.
 
 Reserved M7 tracks
 ------------------
 
-The chip owns M7 tracks 3j+1, at x = 0.080 + 0.192 j um from the block's west edge.
-The block has no shape within 0.016 um of any of them, and the LEF abstract shows them
-open over the whole height. The chip's wire on such a track must be 0.032 um wide,
-because the block's wires sit at minimum spacing on both sides.
+The chip owns M7 tracks 3j + 1, at x = 0.080 + 0.192 j um from the block's west edge
+(j = 0 to 701), over the full height. The block has no shape within 0.016 um of the
+centre of any of them, which is the footprint of a minimum-width wire. Its own M7 wires
+on the free tracks on either side sit at the minimum spacing of 0.032 um from that
+footprint, so the chip's wire on a reserved track must be 0.032 um wide and centred on
+the track.
+
+The abstract leaves 0.048 um open on each side of a reserved track's centre (the
+footprint and M7's spacing) and gives its M7 obstructions a design-rule width of
+0.032 um. All else on M1 to M7 is obstructed, except the pins with their layer's
+spacing around them, so the chip crosses the block on the reserved tracks only.
 
 Supply
 ------
 
-The supply pins are the block's M7 straps, single 0.032 um wires on free tracks. Each
-net's straps repeat every 5.376 um, and VSS lies half a pitch from VDD. Power must
-enter at the feed points, which lie over M6 straps of the same net on every second
-M7 strap and every second M6 strap, 10.752 um apart both ways. The layout writes their
-coordinates with the hand-off views. A feed point carries up to about 0.4 mA at the
-estimated load.
-
-The block's static drop limit is 3% of 0.63 V at SS, 18.9 mV a rail, counted from the
-feed points. The chip's own drop to the feed points adds to it and must be budgeted at
-the chip level.
-
-Pins
-----
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps. Each strap is a single
+0.032 um wire on a free track, from y = 1.071 to 214.659 um, and each net has 25 of
+them, 5.376 um apart. Power must enter at the feed points, which lie on every second
+M7 strap, over every second M6 strap of the same net. The feed pitch is therefore
+10.752 um both ways, with 260 points on each net.
 
 .. list-table::
    :header-rows: 1
 
+   * - Net
+     - M7 straps, x (um)
+     - Feed points, x (um)
+     - Feed points, y (um)
+   * - ``VDD``
+     - 3.856 + 5.376 i, i = 0 to 24
+     - 3.856 + 10.752 i, i = 0 to 12
+     - 3.920 + 10.752 k, k = 0 to 19
+   * - ``VSS``
+     - 1.168 + 5.376 i, i = 0 to 24
+     - 1.168 + 10.752 i, i = 0 to 12
+     - 1.232 + 10.752 k, k = 0 to 19
+
+The grid stage writes the same points, as net, layer, x and y, to
+``build/pnr/feed_points.csv``, which the hand-off views include, and the sign-off
+configuration uses them as its power sources.
+
+The specification allows a static drop of 3% of the supply, 18.9 mV a rail at SS
+(0.63 V), and shares it between the levels because their drops add. The block's own
+drop is measured from ideal feed points, so the chip's drop up to the feed points must
+fit in what is left. The figures below come from the IR report of the sign-off run
+``signoff_sixth`` on the final layout, at the power of the bench workload at SS with
+the specification's memory power added (2 mW for each 128x64 and 3 mW for each
+256x64). A feed point's current is the sum of the currents in the grid segments at its
+M7 node. The figures rest on the memories' typical-only views and are estimates.
+
+.. list-table:: Supply figures, run ``signoff_sixth``
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - Power of the workload at SS (mW)
+     - 72.8
+     - 72.8
+   * - Current through the rail (mA)
+     - 115.6
+     - 115.6
+   * - Current at a feed point, mean (mA)
+     - 0.445
+     - 0.445
+   * - Current at a feed point, largest (mA)
+     - 1.55, at (122.128, 79.184)
+     - 1.73, at (119.440, 184.016)
+   * - Block's static drop, worst cell (mV)
+     - 9.93 (1.58%)
+     - 8.88 (1.41%)
+   * - Left for the chip, 18.9 mV less the block's drop (mV)
+     - 8.97
+     - 10.02
+
+The feed points over the link queues' memories in the east carry the most current,
+three to four times the mean, and those at the south-west corner less than 0.05 mA.
+The kit sets no current-density limits, so these currents are not judged against any.
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.240 um into the block from its edge. They
+lie on the tracks that the power grid leaves free, so their pitch varies along an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
    * - Edge
      - Layer
      - Pins
+     - Contents
    * - west
      - M4
-     - requests and releases (254), in the middle 120 um
+     - 254
+     - request and release ports, in the middle 120 um of the edge
    * - east
      - M4
-     - link, credit and response channels of each link (151 a link) within the link's
-       band, link 0 at the north, in the link controllers' order
+     - 604
+     - link, credit and response channels, 151 pins a link within the link's quarter
+       of the edge, link 0 at the north
    * - south
      - M5
-     - register port and ``cfg_clk``, ``cfg_rst_n`` (85), ``clk`` at the middle,
+     - 120
+     - register port with ``cfg_clk`` and ``cfg_rst_n`` (85), ``clk`` at the middle,
        ``rst_n``, scan (33)
 
-The pin order file lists every pin by edge and group in its order along the edge,
-from the north on the west and east edges and from the west on the south edge.
+The pin order file lists every pin by edge and group, in order along its edge, from
+the north on the west and east edges and from the west on the south edge. On the east
+edge it holds the link controllers' order. The tables below are generated from that
+file and the final layout. Positions are pin centres in um from the block's
+lower-left corner (y on the west and east edges, x on the south edge), and a bus range
+names the bit of its first pin first.
+
+.. include:: pin_order.rst
 
 Clocks and resets
 -----------------
@@ -69,54 +173,241 @@ Clocks and resets
    * - Port
      - Functional mode
      - Shift mode
+     - Notes
    * - ``clk``
-     - 800 MHz
-     - 100 MHz
+     - 800 MHz (1.25 ns)
+     - 100 MHz (10 ns)
+     - core clock, every port but the register port
    * - ``cfg_clk``
-     - 100 MHz, asynchronous to ``clk``
-     - 100 MHz
+     - 100 MHz (10 ns), asynchronous to ``clk``
+     - 100 MHz (10 ns)
+     - register port only
+   * - ``rst_n``
+     - synchronous, active low, sampled by ``clk``
+     -
+     - every core unit, register and counter
+   * - ``cfg_rst_n``
+     - synchronous, active low, sampled by ``cfg_clk``
+     -
+     - the ``cfg_clk`` side of the register port only
 
-``rst_n`` and ``cfg_rst_n`` are synchronous and active low, each in its own clock's
-domain, and each must be low for at least four cycles of its clock. ``rst_n`` alone discards
-every accepted request without a release, so the cache must treat those as lost. It
-is followed by a drain of 128 cycles in which the block accepts no request. Each link
-partner must answer every flit within 100 cycles, so that nothing from before the reset
-arrives after the drain. The block counts credits itself: a partner sends no initial
-credits, needs no reset with the block, and returns one credit a flit. ``CREDIT_LIMIT``
-must hold each partner's buffer count a VC, and returns to 32 on ``rst_n``. The intake
-enable in ``CONTROL`` returns to 0 on every ``rst_n``, power-up included, so the block
-accepts no request after a reset until software has written the limits and set it. After a return from shift to
-functional mode both resets must be applied.
+In shift mode (``scan_en`` high) both clock ports must be driven from one shift clock,
+because scan chains pass between the two clock trees through lockup latches and the
+shift constraints time the two clocks together.
+
+Each reset is registered at its port and acts two cycles of its clock after it is
+first sampled low. It must be held low for at least four cycles of its own clock. The
+rules that follow are given in full in "Soldotna-MIS interface", sections "Clocks and
+resets", "Resets" and "Scan".
+
+- ``rst_n`` alone discards every accepted request without a release, so the cache must
+  treat those requests as lost. A drain of 128 cycles follows, in which no request is
+  accepted and every snoop response and credit return is dropped. Register accesses
+  are served during the drain.
+- ``cfg_rst_n`` alone returns the register handshake to idle. The core side and the
+  registers keep running and keep their values.
+- After a return from shift to functional mode both resets must be applied, and
+  ``cfg_rst_n`` must be low for at least four ``cfg_clk`` cycles before ``rst_n`` is
+  first sampled high. The two may overlap. The block then behaves as after power-up.
+
+Link partners and software
+--------------------------
+
+The block counts credits itself. For each link and VC it counts the flits that it has
+granted and whose credit has not come back, and it grants a flit only while that count
+is below the VC's limit in ``CREDIT_LIMITn``. A link partner therefore has these duties
+(see "Soldotna-MIS interface", sections "Ports", "Link queues and credits" and
+"Resets"):
+
+- It sends no initial credits, and returns one credit for each flit on
+  ``crdN_return`` (bit v for VC v) once the flit has left its buffer.
+- It accepts every flit, since the link channels have no ready.
+- It answers every flit, with its snoop responses or its credit, within 100 cycles.
+  Everything sent before a ``rst_n`` then arrives within the drain and is dropped, so
+  the partner needs no reset of its own.
+- Each snoop response echoes the entry index (bits 5:0) and generation (bit 6) of its
+  flit.
+
+``CONTROL`` returns to 0 and every ``CREDIT_LIMITn`` to 32 a VC on every ``rst_n``,
+power-up included. Both ``reqN_ready`` stay low until software sets the intake enable,
+so after every ``rst_n`` software makes these writes in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 14 52
+
+   * - Step
+     - Register
+     - Address
+     - Value
+   * - 1
+     - ``CREDIT_LIMIT0`` to ``CREDIT_LIMIT3``
+     - 0x040 to 0x04C
+     - the partner's buffer count of each VC of link N, in bits 7:0 (VC 0), 15:8
+       (VC 1) and 23:16 (VC 2), never above the partner's buffers
+   * - 2
+     - hash masks, ``WAITER_CAP``, ``REGION0`` to ``REGION3``
+     - 0x010 to 0x030, 0x050 to 0x05C
+     - only where the defaults do not suit
+   * - 3
+     - ``CONTROL``
+     - 0x004
+     - bit 0 set (intake enable)
+
+Intake opens no later than 136 ``clk`` cycles after ``rst_n`` is first sampled high and
+no later than four ``clk`` cycles after the ``cfg_ack`` of the enabling write rises,
+whichever is later. A ``cfg_rst_n`` alone leaves every register as it was, so it needs
+no setup. Register accesses use a four-phase level handshake on ``cfg_clk`` and are
+acknowledged within 16 ``cfg_clk`` cycles while ``clk`` runs and ``rst_n`` is high
+(section "Register port").
+
+Port budgets
+------------
+
+The budgets are the delays outside the block that the constraints allow, with a
+minimum of 0. An input may arrive up to its budget after the clock edge, and an output
+must leave the chip its budget before the next edge. They count from the mean arrival
+of the clock at the block's registers, not from the clock port. The block was closed
+with 5% OCV at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 40 ps
+setup and 8 ps hold uncertainty, inputs driven by ``BUFx4_ASAP7_75t_R`` and outputs
+loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 16 17 17
+
+   * - Ports
+     - Dir
+     - Clock
+     - Functional (ps)
+     - Shift (ps)
+   * - ``req0_valid``, ``req0_data``, ``req1_valid``, ``req1_data``
+     - in
+     - ``clk``
+     - 500
+     - 2,000
+   * - ``req0_ready``, ``req1_ready``, ``rel_valid``, ``rel_data``
+     - out
+     - ``clk``
+     - 500
+     - 2,000
+   * - ``lnkN_valid``, ``lnkN_vc``, ``lnkN_data``
+     - out
+     - ``clk``
+     - 650
+     - 2,000
+   * - ``crdN_return``, ``rspN_valid``, ``rspN_data``
+     - in
+     - ``clk``
+     - 600
+     - 2,000
+   * - ``rst_n``, ``scan_en``
+     - in
+     - ``clk``
+     - 500
+     - 2,000
+   * - ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - ``cfg_clk``
+     - 4,000
+     - 2,000
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - ``cfg_clk``
+     - 4,000
+     - 2,000
+   * - ``scan_in``
+     - in
+     - both in functional, ``clk`` in shift
+     - 500
+     - 2,000
+   * - ``scan_out``
+     - out
+     - both in functional, ``clk`` in shift
+     - 500
+     - 2,000
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode. A scan
+chain may start or end in either clock domain, so the functional mode times the scan
+ports against both clocks.
 
 Timing views
 ------------
 
-Timing is closed at SS, 0.63 V, 100 C with OCV for setup and at FF for hold, in the
-functional and shift modes. Inputs are assumed driven by ``BUFx4_ASAP7_75t_R`` and
-outputs loaded with 5 fF.
-
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget in functional mode
-   * - ``req0_*``, ``req1_*`` in, ``rel_*`` out
-     - 500 ps
-   * - ``lnk*`` out
-     - 650 ps
-   * - ``crd*``, ``rsp*`` in
-     - 600 ps
-   * - ``cfg_*``
-     - 4 ns each way
-   * - all ports in shift mode
-     - 2 ns each way
+   * - View
+     - Corner
+   * - ``soldotna_SS.lib``
+     - SS, 0.63 V, 100 C
+   * - ``soldotna_TT.lib``
+     - TT, 0.70 V, 25 C
+   * - ``soldotna_FF.lib``
+     - FF, 0.77 V, 0 C
 
-The memories have typical views only, so figures that rest on them are estimates.
+Each view is written from the final layout with its corner's cell libraries and SPEF,
+with the clocks propagated through the block's own tree, one corner a session. They
+model the functional mode only, with ``scan_en`` at 0. These limits apply:
 
-Hand-off
---------
+- The views are written from the functional constraints without their driving cells,
+  so the chip's own drivers apply at the inputs.
+- The memories have typical views only, which every corner reads. The constraints give
+  them a 10% derate, and every arc through them is an estimate.
+- The kit has one set of extraction rules, so the three SPEF files hold the same
+  parasitics.
+- There is no view of the shift mode. Shift timing is held by the shift constraints.
 
-``make views`` builds, from one clean checkout, the GDS, the LEF abstract with the
-reserved tracks open, Liberty views for each corner and mode, the netlist, SPEF, the
-constraints for each mode, the pin order and the feed point list. The script that
-derives the reduced stack from the installed ASAP7 kit is part of the hand-off.
+Hand-off files
+--------------
+
+``make views`` writes these into ``build/views`` from the final layout. The GDS is
+copied only after the check that it has no shape on M8, on M9 or on a reserved M7
+track has passed. ``make check-abstract`` checks the abstract against the die, the
+netlist's ports, the pin order, the reserved tracks and the supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``soldotna.gds``
+     - layout, with the kit's cells merged in. The memories are empty cells, because
+       the kit's memory macros have no layout.
+   * - ``soldotna.lef``
+     - abstract with size, pins and obstructions on M1 to M7, the reserved M7 tracks
+       open, symmetry about the x axis
+   * - ``soldotna.v``
+     - final netlist without filler cells
+   * - ``soldotna_SS.lib``, ``soldotna_TT.lib``, ``soldotna_FF.lib``
+     - timing views, see Timing views
+   * - ``soldotna_SS.spef``, ``soldotna_TT.spef``, ``soldotna_FF.spef``
+     - parasitics of the final layout
+   * - ``sdc/soldotna_MODE_CORNER.sdc``
+     - constraints that read without any other file, one for each mode (``func``,
+       ``shift``) and corner (``SS``, ``TT``, ``FF``), with the port budgets'
+       reference pins resolved from the final layout
+   * - ``constraints/``
+     - copies of the source constraints (``soldotna_func.sdc``, ``soldotna_shift.sdc``,
+       ``soldotna_common.sdc``). They source the sign-off command's SDC procedures
+       ``/opt/signoff/sdc.tcl`` for their port budgets and read only where it is
+       installed.
+   * - ``model_sdc/``
+     - the source constraints without their driving cells. The timing views are
+       written from its functional file.
+   * - ``pin_order.csv``
+     - the pin order file
+   * - ``feed_points.csv``
+     - the feed points of both supply nets (net, layer, x, y in um), as the table
+       under Supply gives them
+   * - ``abstract.log``, ``timing_SS.log``, ``timing_TT.log``, ``timing_FF.log``
+     - logs of the abstract and the timing views
+
+In the shift mode an open timer sees no clock edge through the kit's clock gates
+while ``scan_en`` is held high, because their falling arc is conditional. It must read
+the kit's sequential libraries without that condition, as the layout's own copies in
+``build/kit/timer_liberty`` are made (the rule is in the hand-off views' make file).
+The script that derives the reduced
+stack from the installed ASAP7 kit, ``flow/stack/derive_stack.tcl``, is part of the
+hand-off.
