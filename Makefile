@@ -137,7 +137,8 @@ power-sources: $(PNR_DIR)/7_detail.odb
 # The layout to GDS and views, the sign-off command, then the project's own
 # checks. Each runs even when an earlier one fails.
 
-SIGNOFF_CHECKS := check-floorplan check-gds check-vt scan-shift xcheck clock-skew
+SIGNOFF_CHECKS := check-floorplan check-gds check-abstract check-pin-order-table check-vt scan-shift \
+	mode-change xcheck clock-skew
 
 .PHONY: signoff
 signoff: gds views

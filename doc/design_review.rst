@@ -253,4 +253,5 @@ Not reached by the review: changes of credit limits, region sizes, hash masks an
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change
 from shift to functional mode for clock gates and memory outputs. The interface note
 now states their rules. The first four are covered by ``credits`` and ``regport``, and
-``cfg_reset`` covers the fifth. The mode change has no run yet.
+``cfg_reset`` covers the fifth. The mode change is covered by the gate-level run
+``mode_change`` on the routed netlist.

@@ -33,3 +33,39 @@ scan-shift-case: $(SCAN_LAYOUT)
 		if [ "$$(tail -n 1 $(SCAN_DIR)/case.txt)" != "scan shift: FAIL on chains $(SCAN_CASE_CHAINS)" ]; then \
 			echo "scan shift did not fail on exactly chains $(SCAN_CASE_CHAINS)" >&2; exit 1; fi
 	@echo "scan shift failed the broken copy on chains $(SCAN_CASE_CHAINS), as it must"
+
+# MODE CHANGE
+# The bench runs traffic on the routed netlist, shifts patterns through every
+# chain, and returns to functional mode with both resets and with each reset
+# alone. Any stitched netlist can stand in as MODE_NETLIST.
+
+MODE_DIR ?= build/mode_change
+MODE_CHAINS ?= $(SCAN_CHAINS)
+ifeq ($(origin MODE_NETLIST),undefined)
+MODE_NETLIST = $(PNR_DIR)/final.v
+MODE_LAYOUT = $(PNR_DIR)/final.odb
+endif
+
+MODE_CHANGE = python3 scripts/mode_change.py --chains $(MODE_CHAINS) \
+	--liberty "$(filter-out $(MACRO_LIBS),$(LIB_FILES))" --macro-liberty "$(MACRO_LIBS)"
+
+# The last flop of chain 1 keeps its functional input in shift. The flops
+# before it still load, so only the pattern checks of chain 1 may fail.
+MODE_CASE_CHAIN := 1
+
+.PHONY: mode-change mode-change-case
+
+mode-change: $(MODE_LAYOUT)
+	@mkdir -p $(MODE_DIR)
+	@$(MODE_CHANGE) --netlist $(MODE_NETLIST) --work $(MODE_DIR)/netlist > $(MODE_DIR)/mode_change.txt 2>&1; \
+		status=$$?; cat $(MODE_DIR)/mode_change.txt; exit $$status
+
+mode-change-case: $(MODE_LAYOUT)
+	@mkdir -p $(MODE_DIR)
+	@$(MODE_CHANGE) --netlist $(MODE_NETLIST) --work $(MODE_DIR)/case --hold-flop $(MODE_CASE_CHAIN) \
+		> $(MODE_DIR)/case.txt 2>&1; \
+		status=$$?; cat $(MODE_DIR)/case.txt; \
+		if [ $$status -eq 0 ]; then echo "mode change passed a broken copy" >&2; exit 1; fi; \
+		if [ "$$(tail -n 1 $(MODE_DIR)/case.txt)" != "mode change: FAIL on chains $(MODE_CASE_CHAIN)" ]; then \
+			echo "mode change did not fail on exactly chain $(MODE_CASE_CHAIN)" >&2; exit 1; fi
+	@echo "mode change failed the broken copy on chain $(MODE_CASE_CHAIN), as it must"

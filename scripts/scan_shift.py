@@ -251,15 +251,15 @@ def middle_pair(chain, chain_list, instances, cells):
     raise Failure(f"chain {chain}: no two neighbouring flops to break")
 
 
-def break_copy(text, instances, cells, chain_list, skip_chains, hold_chains, path):
+def break_copy(text, instances, cells, chain_list, skip_chains, hold_chains, path, choose=middle_pair):
     edits = []
     for chain in skip_chains:
-        previous, target = middle_pair(chain, chain_list, instances, cells)
+        previous, target = choose(chain, chain_list, instances, cells)
         source = previous.raw["SI"]
         edits.append((target, "SI", f"{source} " if source.startswith("\\") else source))
         print(f"broken copy: chain {chain}, {target.name} takes its scan input from {source}, skipping {previous.name}")
     for chain in hold_chains:
-        previous, target = middle_pair(chain, chain_list, instances, cells)
+        previous, target = choose(chain, chain_list, instances, cells)
         edits.append((target, "SE", "1'b0"))
         print(f"broken copy: chain {chain}, {target.name} has its scan enable tied low")
 

@@ -126,6 +126,8 @@ module soldotna_tb;
   int quiet_edges;
   bit finished;
   bit trace;
+  bit core_unchecked = 1'b0;  // the mode change run checks these ports itself
+  bit cfg_unchecked = 1'b0;
 
   // REQUEST DRIVER STATE
   request_record pending[2][$];
@@ -223,7 +225,9 @@ module soldotna_tb;
     cycle = cycle + 1;
     model.cycle = cycle;
 
-    if (rst_n !== 1'b1) begin
+    if (core_unchecked) begin
+      low_edges = 0;
+    end else if (rst_n !== 1'b1) begin
       if (low_edges == 0) begin
         model.reset();
         shadow_reset();
@@ -400,7 +404,10 @@ module soldotna_tb;
     if (rst_n !== 1'b1) core_low_cfg_edges++;
     else core_low_cfg_edges = 0;
 
-    if (cfg_rst_n !== 1'b1) begin
+    if (cfg_unchecked) begin
+      cfg_low_edges = 0;
+      ack_previous = (cfg_ack === 1'b1);
+    end else if (cfg_rst_n !== 1'b1) begin
       cfg_low_edges++;
       if (cfg_low_edges >= 4) begin
         cfg_reset_acted = 1'b1;
@@ -493,6 +500,7 @@ module soldotna_tb;
     `include "tests_errors.svh"
     `include "tests_registers.svh"
     `include "tests_capacity.svh"
+    `include "tests_mode.svh"
   endclass
 
   bench_program program_run;
@@ -514,6 +522,7 @@ module soldotna_tb;
       "random": program_run.test_random();
       "capacity": program_run.test_capacity();
       "xcheck": program_run.test_xcheck();
+      "mode_change": program_run.test_mode_change();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
