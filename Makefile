@@ -69,6 +69,7 @@ $(SDC_FILE): $(SDC_FILES)
 -include tb/bench.mk
 include scripts/scan.mk
 include scripts/docs.mk
+include scripts/reports.mk
 
 # CONTINUOUS INTEGRATION
 

@@ -1,0 +1,49 @@
+# LAYOUT REPORTS
+# Both read the layout as it stands and never build it, so that they can run
+# beside a layout run or on a layout built elsewhere (PNR_DIR).
+
+REPORTS_DIR ?= $(PNR_DIR)/reports
+SIGNOFF_DIR ?= build/signoff/$(TOP)
+
+.PHONY: cell-account final-paths
+
+# CELL ACCOUNT
+# Every cell of the final database by class and by the stage that added it
+
+cell-account:
+	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)" >&2; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@echo "layout: scripts/cell_account.tcl reads every stage in $(PNR_DIR)"
+	@$(PNR_ENV) REPORT_DIR=$(REPORTS_DIR) $(PNR) scripts/cell_account.tcl \
+		> $(REPORTS_DIR)/cell_account.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ]; then grep -B2 -A2 'no rule\|rror' $(REPORTS_DIR)/cell_account.log | head -n 40; exit $$status; fi
+	@sed -n '/^stage/,$$p' $(REPORTS_DIR)/cell_account.log
+
+# WORST PATHS OF THE FINAL LAYOUT
+# Each mode at each corner in a session of its own, from the parasitics of
+# the sign-off run where it has written them, else from the flow's own. Each
+# session also compares its worst slack with the flow's final report and with
+# the sign-off run's.
+
+PATHS_CORNERS := SS FF
+PATHS_MODES := func shift
+
+final-paths:
+	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)" >&2; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/final_paths.txt
+	@for corner in $(PATHS_CORNERS); do \
+		if [ $$corner = SS ]; then libs="$(LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+		spef=$(SIGNOFF_DIR)/parasitics/$$corner.spef; \
+		if [ ! -f $$spef ]; then spef=$(PNR_DIR)/final_$$corner.spef; fi; \
+		for mode in $(PATHS_MODES); do \
+			if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+			log=$(REPORTS_DIR)/final_paths_$${mode}_$$corner.log; \
+			echo "layout: scripts/final_paths.tcl times $$mode at $$corner from $$spef"; \
+			$(PNR_ENV) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_LIB_FILES="$$libs" \
+				PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_REPORT=$(REPORTS_DIR)/final_paths.txt \
+				PATHS_FLOW_LOG=$(PNR_DIR)/final.log PATHS_SIGNOFF_REPORT=$(SIGNOFF_DIR)/report.json \
+				$(PNR) scripts/final_paths.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		done; \
+	done
+	@cat $(REPORTS_DIR)/final_paths.txt
