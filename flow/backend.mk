@@ -166,7 +166,13 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v
 	$(SDC_FILES:constraints/%=$(VIEW_DIR)/constraints/%) $(VIEW_SDC) $(VIEW_DIR)/pin_order.csv \
 	$(VIEW_DIR)/feed_points.csv
 
-views: $(VIEW_FILES)
+# The six constraint files take a few minutes each, one session apiece, so
+# they are written three at a time.
+views: $(filter-out $(VIEW_SDC),$(VIEW_FILES)) view-sdc
+
+.PHONY: view-sdc
+view-sdc: $(PNR_DIR)/final.odb
+	@$(MAKE) --no-print-directory -j 3 $(VIEW_SDC)
 
 $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds | check-gds
 	@mkdir -p $(@D)

@@ -13,3 +13,4 @@ route_scenes,final,0.008,0.000,0.006,0,0,14946,placement_final; register clock d
 route_ct32,final,0.070,0.000,0.008,0,0,14109,32 entries; die 134.784 x 215.730 um; first whole sign-off run (signoff_first)
 route_buffers,final,0.040,0.000,0.005,0,0,14198,port buffers; shift mode on one shift clock; second whole sign-off run (signoff_second)
 route_credits,final,0.034,0.000,0.006,0,0,14203,block-side credit counts and the stop after a fatal error (55cf1aa); 53283 cells at synthesis; whole sign-off runs signoff_third to signoff_fifth
+route_intake,final,0.050,0.000,0.004,0,0,14067,intake enable reset to 0 (c2f549f); 53263 cells at synthesis; whole sign-off run signoff_sixth
