@@ -80,7 +80,8 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 4
 CI_PLACE_TARGET ?= place
 CI_PLACED_DEF ?= build/pnr/place.def
 CI_PLACED_NETLIST ?= build/pnr/place.v
-CI_STEPS := tool-versions ci-bench synth equivalence ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := tool-versions ci-bench synth equivalence ci-place ci-equivalence ci-early ci-floorplan \
+	check-abstract-case
 
 include tools/tools.mk
 

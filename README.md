@@ -10,68 +10,79 @@ macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off by the sign-off command.** The whole run `signoff_fourth` on the
-routed layout `route_credits` gave SIGNOFF PASS in both modes at SS, TT and FF
-([record](runs/signoff_fourth.rst)). `make signoff` from a clean checkout of commit
-`7bab455` rebuilt the layout and gave SIGNOFF PASS again, with every figure within its
-record and the project's own checks passing (run `signoff_fifth`,
-[record](runs/signoff_fifth.rst)). An earlier clean-checkout run, `signoff_third`
-([record](runs/signoff_third.rst)), failed on a bench fault at gate level and on
-missing recorded figures, both since fixed. The open items below stand beside the
-pass.
+**Status: signed off by the sign-off command.** The whole run `signoff_sixth` on the
+routed layout `route_intake` gave SIGNOFF PASS in both modes at SS, TT and FF, with
+the locked limits compared and the die inside its outline goal
+([record](runs/signoff_sixth.rst)). Release 1.0 is cut from a clean rebuild of the
+final commit, described in [doc/release.rst](doc/release.rst). Earlier passes on the
+layout `route_credits`, before the intake enable was made to reset to 0, are in
+[signoff_fourth](runs/signoff_fourth.rst) and [signoff_fifth](runs/signoff_fifth.rst).
+The open items below stand beside the pass.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff_fourth` on commit `f1f55c2`, whose
-main figures are kept in `runs/signoff.csv` (written by the sign-off command's
-`--record`), unless the source says otherwise. The project's own checks were run on
-the same layout, `route_credits`. Figures that rest on the memories' typical-only views
-(timing through them, power and IR drop) are estimates.
+Figures come from the whole sign-off run `signoff_sixth` on commit `cf02fbf` (layout
+`route_intake`, RTL of commit `c2f549f`), whose main figures are kept in
+`runs/signoff.csv` (written by the sign-off command's `--record`), unless the source
+says otherwise. Figures that rest on the memories' typical-only views (timing through
+them, power and IR drop) are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +45.5 ps (functional), +4.80 ns (shift) | sign-off slack, all modes and corners pass |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +5.8 ps at FF, +23.7 ps at SS | sign-off slack |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +57.6 ps (functional), +4.81 ns (shift) | sign-off slack, all modes and corners pass |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +5.3 ps at FF, +17.1 ps at SS | sign-off slack |
 | Register clock, scan shift | 100 MHz each | met | sign-off slack |
-| Port budgets, drivers, loads | requirement 6 | held by the SDCs | sign-off sdc, constrained, exceptions, clocks |
-| SLVT share | <= 32% | 0% (RVT 81%, LVT 19% of 64,950 cells) | `make check-vt` |
-| Utilization | 48% | 48.3% placed, 50.1% routed | `make check-floorplan`, sign-off |
-| Outline | 1.6:1, long edges east and west | 134.784 x 215.730 um (1.601), core 28,324 um2 | `make check-floorplan` |
-| Static IR drop per rail | <= 3% (18.9 mV) | 9.95 mV (1.58%), worse rail | sign-off ir |
-| Power, bench workload at SS | recorded | 73.1 mW, 62.0 of it in the memories | sign-off power |
-| Scan | 16 chains, clock gating, synchronous reset | 16 chains of 756 flops, 1,297 clock gates | `make scan-shift`, synthesis |
+| Port budgets, drivers, loads | requirement 6 | held by the SDCs; worst port path of each group in [final_paths](runs/final_paths.rst) | sign-off sdc, constrained, exceptions, clocks |
+| Utilization | 48% | 47.7% placed, 49.7% routed | `make check-floorplan`, sign-off |
+| Outline | 1.6:1, long edges east and west; goal 28,800 to 29,350 um2 | 134.784 x 215.730 um (1.601), 29,077 um2, core 28,325 um2 | `make check-floorplan`, sign-off goals |
+| Static IR drop per rail | <= 3% (18.9 mV) | 9.93 mV (1.58%), worse rail | sign-off ir |
+| Power, bench workload at SS | recorded | 72.8 mW, 62.0 of it in the memories | sign-off power |
+| Scan | 16 chains, clock gating, synchronous reset | 16 chains of 756 flops, 1,297 clock gates | `make check-floorplan`, synthesis |
 | GDS layers | nothing on M8, M9 or a reserved M7 track | none | `make check-gds` |
-| Cells | about 47,000 | 53,283 at synthesis (32 entries) | synthesis, see `doc/plan.rst` |
+| Cells | about 47,000 | 53,263 at synthesis; 63,876 logic cells as placed | sign-off size, `make cell-account` on `route_intake`, see `doc/plan.rst` |
 | Intake, links in turn | 2.0 a cycle | 2.000 | bench `workload` |
 | Intake, links at random | recorded | 1.990 | bench `workload` |
 | Park burst intake | 1.0 a cycle | 1.015 | bench `workload` |
-| Steady park intake | recorded | 0.804 | bench `workload` |
+| Steady park intake | recorded | 0.798 | bench `workload` |
 | Release loop | <= 7 cycles | 7 | bench `latency` |
 | Empty-queue issue | <= 6 cycles | 5 | bench `latency` |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-`make ci` passed all eight of its steps in 17.2 minutes on commit `7bab455`, from a clean
-checkout with an empty home folder: bench, coverage and mutants (100% and 100%),
-synthesis, equivalence of the synthesized and placed netlists, placement, the early
-sign-off checks and the floorplan check.
+The SLVT share, the scan shift, the mode change, the four-state reset run, the clock
+skew and the abstract are the project's own checks, and their figures on the release
+layout are in [doc/release.rst](doc/release.rst).
 
 ## What is open
 
 - `signoff/pending` lists one item: the locked limit `cells = 94000`, which is twice
   the requirements' planned size of about 47,000, so the sign-off's size bar is twice
-  too loose. The synthesized count stands against 47,000 here instead.
-- The block has 53,283 cells at synthesis against about 47,000 planned (13% over),
-  with `CT_ENTRIES` at the bottom of its range. `doc/plan.rst` derives the excess:
-  scan-capable flops with only an inverted output cost about 8,400 inverters, and
-  entries cost more than planned.
+  too loose. The counts stand against 47,000 here instead.
+- The block has 53,263 cells at synthesis and 63,876 logic cells as placed, against
+  about 47,000 planned (36% over as placed). `doc/plan.rst` accounts for every placed
+  cell by class and stage and corrects the planned size to about 64,000 as placed.
+  Three classes are larger than their cause needs: about 2,100 hold buffers on scan
+  links between different clock-tree leaves, because the chains are stitched by
+  location before the tree is built; about 900 of the 4,534 design repair buffers kept
+  from global placement, which a later repair did not need; and 514 tie cells, one a
+  tied pin, where one a memory would serve. No recovery has been tried.
+- Hold slack is thin: +5.3 ps at FF on the worst path (a scan link between two clock
+  leaves), with 8 ps of uncertainty already in the constraints. The layout's final
+  hold repair aims at 3 ps, and its own figures lie within 1.3 ps of sign-off's on
+  this layout ([final_paths](runs/final_paths.rst)).
+- The flow's extraction gives 13% more net capacitance than sign-off's, so its setup
+  figures lie up to 7.4 ps below sign-off's, and the hand-off SPEF is the flow's.
+- The stand-alone constraints in the views give the source constraints' figures
+  exactly, but `make view-sdc-compare` misses the flow's own final report by 1.7 ps
+  (functional FF setup: the flow's report times all corners in one session) and by
+  4.3 ps (shift FF setup: the two timers remove different clock pessimism on a path
+  with 4.9 ns of slack) ([record](runs/view_constraints.rst)).
 - Timing, power and drop through the memories rest on their typical-only views and
   are estimates. The ASAP7 kit has no antenna rules and no device-level LVS deck, so
   LVS traces metal to the cells' pins only.
-- The shift-to-functional mode change has no bench run of its own. The interface
-  note requires both resets after it.
-- Hold slack is thin: +5.8 ps at FF on the worst path, with 8 ps of uncertainty
-  already in the constraints.
+- The mode change run is zero-delay and two-state with the clocks aligned, so lockup
+  latch timing is not exercised there, and it needs the simulator's data-flow
+  optimization turned off to see `scan_en` change between clock edges.
 
 ## Building
 
@@ -84,20 +95,29 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (91 minutes on four cores from a clean checkout) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (91 minutes on four cores from a clean checkout on an otherwise idle machine) |
+| `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
+| `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
+| `make view-sdc-compare` | the stand-alone constraints against the source constraints and the flow's final report |
 | `make model` | the two protocol models (Debian package rumur; outside CI) |
 | `make bench` | every testbench run in the simulator |
 
 The project's own checks, each seen to fail on a bad input in `tests/cases/` or on a
 broken copy: `check-floorplan` (utilization, outline, pin sides and order, macros,
 keep-outs, reserved M7 tracks, the grid's track shares, chains, layers), `check-gds`
-(no shape on M8, M9 or a reserved M7 track), `check-vt` (SLVT share), `scan-shift`
-(a shift through all 16 chains of the routed netlist), `xcheck` (a four-state
-simulation in which no control output is unknown after reset) and `clock-skew`.
+(no shape on M8, M9 or a reserved M7 track), `check-abstract` (the LEF's size, pins,
+pin order, reserved tracks, layers and supply straps), `check-pin-order-table` (the
+generated pin order table is current), `check-vt` (SLVT share), `scan-shift` (a shift
+through all 16 chains of the routed netlist), `mode-change` (the return from shift
+mode on the routed netlist, checked against the reference model), `xcheck` (a
+four-state simulation in which no control output is unknown after reset) and
+`clock-skew`. `make signoff` runs them all after the sign-off command.
 
-The RTL was frozen at commit `b5dfc9f`. One change has been made since, commit
+The RTL was frozen at commit `b5dfc9f`. Two changes have been made since: commit
 `55cf1aa`, for design review rows S1 and S6 (credits counted on the block's side, and
-a safe stop after a fatal error). Later RTL changes name the report, review or failing
+a safe stop after a fatal error), and commit `c2f549f`, for row S7 (the intake enable
+resets to 0, so no request is accepted after a reset until software has written the
+credit limits). Later RTL changes name the report, review or failing
 test that asks for them.
 
 ## Documents
@@ -106,5 +126,6 @@ test that asks for them.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/units.rst`: units, instance names and the signals between them
 - `doc/design_review.rst`: the review table
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration, with the pin order table
+- `doc/release.rst`: release 1.0
 - `runs/`: the run table `runs.csv` and a record of each run that decided something
