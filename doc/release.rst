@@ -61,7 +61,7 @@ What is open
 - The hand-off SPEF comes from the flow's extraction, which gives 13% more net
   capacitance than sign-off's.
 - The stand-alone constraints match the source constraints exactly but miss the
-  flow's own final report by 1.7 ps and 4.3 ps on two fast-corner setup figures, whose
+  flow's own final report by up to 2.0 ps at SS and 4.2 ps on shift FF setup, whose
   causes are known (run record "Hand-off constraints that stand alone").
 
 What the release does not cover

@@ -146,6 +146,55 @@ Both lie in the flow's report, not in the constraints. The first would go if the
 final stage timed each corner in a session of its own or read the generated files.
 The second is a difference between the two timers.
 
+On the handed-off layout
+------------------------
+
+On ``route_intake`` (commit ``4c6022f``, the release commit), ``make -j 4
+view-sdc-compare`` took 18 minutes. The generated files again gave the source's figure
+in every one of the 60 comparisons, and the target failed on five figures of the
+flow's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup: flow / source / views (ps)
+     - Hold: flow / source / views (ps)
+   * - func SS
+     - 50.20 / 48.20 / 48.20
+     - 18.30 / 16.44 / 16.44
+   * - func TT
+     - not reported / 258.75 / 258.75
+     - not reported / 13.24 / 13.24
+   * - func FF
+     - 367.90 / 369.19 / 369.19
+     - 4.00 / 4.03 / 4.03
+   * - shift SS
+     - 4,808.40 / 4,808.37 / 4,808.37
+     - 18.30 / 16.44 / 16.44
+   * - shift TT
+     - not reported / 4,871.72 / 4,871.72
+     - not reported / 13.24 / 13.24
+   * - shift FF
+     - 4,898.10 / 4,902.27 / 4,902.27
+     - 4.00 / 4.03 / 4.03
+
+.. code-block:: text
+
+   FAIL func SS setup: views 48.199 ps, flow 50.200 ps
+   FAIL func SS hold: views 16.438 ps, flow 18.300 ps
+   FAIL func FF setup: views 369.195 ps, flow 367.900 ps
+   FAIL shift SS hold: views 16.438 ps, flow 18.300 ps
+   FAIL shift FF setup: views 4902.275 ps, flow 4898.100 ps
+
+The worst SS setup and hold paths on this layout are port paths, whose budgets count
+from the reference pin, so the flow's choice of pin, made by the place-and-route
+tool's branch of the sign-off procedures with all scenes loaded, moves them by about
+2 ps. The shift FF figure is the same clock pessimism difference as before. These
+differences lie in the flow's report. Against the source constraints read as
+sign-off reads them, the generated files hold exactly. The target stays failing, as a
+listed miss, until the flow's final report times each corner alone in openroad.
+
 Against sign-off itself
 -----------------------
 

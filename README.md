@@ -73,10 +73,11 @@ layout are in [doc/release.rst](doc/release.rst).
 - The flow's extraction gives 13% more net capacitance than sign-off's, so its setup
   figures lie up to 7.4 ps below sign-off's, and the hand-off SPEF is the flow's.
 - The stand-alone constraints in the views give the source constraints' figures
-  exactly, but `make view-sdc-compare` misses the flow's own final report by 1.7 ps
-  (functional FF setup: the flow's report times all corners in one session) and by
-  4.3 ps (shift FF setup: the two timers remove different clock pessimism on a path
-  with 4.9 ns of slack) ([record](runs/view_constraints.rst)).
+  exactly, but `make view-sdc-compare` fails against the flow's own final report on
+  five figures, by up to 2.0 ps at SS (port paths, whose reference pin the flow
+  chooses in the place-and-route tool with all scenes loaded) and by 4.2 ps on shift
+  FF setup (the two timers remove different clock pessimism on a path with 4.9 ns of
+  slack) ([record](runs/view_constraints.rst)).
 - Timing, power and drop through the memories rest on their typical-only views and
   are estimates. The ASAP7 kit has no antenna rules and no device-level LVS deck, so
   LVS traces metal to the cells' pins only.
