@@ -6,8 +6,15 @@ Release 1.0 is the block as it is handed to chip integration: the RTL of commit
 ``route_intake`` on ASAP7 with M1 to M7, and the hand-off views built from it. Every
 file of the release is rebuilt from the repository by ``make``, and the release is
 signed off by one ``make signoff`` from a clean clone, with the locked limits beside
-it, and by one ``make ci``. The run that signs it off is recorded in ``runs/`` and
-named below once it has been made.
+it, and by one ``make ci``.
+
+The release commit is ``4c6022f``. Run ``release_1_0`` (run record "Release 1.0 run,
+from a clean clone") made ``make signoff`` from a clean clone of it and gave SIGNOFF
+PASS with 29 checks, the locked limits compared, the outline goal met and all 21
+recorded figures within their bounds of run ``signoff_sixth``. Every own check passed
+in the same run: floorplan, GDS layers, abstract, pin order table, SLVT share, scan
+shift, mode change, four-state reset and clock skew. ``make ci`` passed 9 of 9 steps on
+the same commit. Later commits change documents and run records only.
 
 Hand-off views
 --------------

@@ -10,14 +10,15 @@ macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off by the sign-off command.** The whole run `signoff_sixth` on the
-routed layout `route_intake` gave SIGNOFF PASS in both modes at SS, TT and FF, with
-the locked limits compared and the die inside its outline goal
-([record](runs/signoff_sixth.rst)). Release 1.0 is cut from a clean rebuild of the
-final commit, described in [doc/release.rst](doc/release.rst). Earlier passes on the
-layout `route_credits`, before the intake enable was made to reset to 0, are in
-[signoff_fourth](runs/signoff_fourth.rst) and [signoff_fifth](runs/signoff_fifth.rst).
-The open items below stand beside the pass.
+**Status: release 1.0, signed off by the sign-off command.** `make signoff` from a
+clean clone of commit `4c6022f`, beside the locked limits, rebuilt everything and gave
+SIGNOFF PASS in both modes at SS, TT and FF, with the limits compared, the outline goal
+met, every figure within its record, and every own check passing (run `release_1_0`,
+[record](runs/release_1_0.rst)). `make ci` passed 9 of 9 steps on the same commit from
+a clean clone with an empty home folder. The release note is
+[doc/release.rst](doc/release.rst). The figures below come from the whole run
+`signoff_sixth` on the same layout ([record](runs/signoff_sixth.rst)), which the
+release run reproduced. The open items below stand beside the pass.
 
 ## Targets and results
 
@@ -49,9 +50,15 @@ them, power and IR drop) are estimates.
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-The SLVT share, the scan shift, the mode change, the four-state reset run, the clock
-skew and the abstract are the project's own checks, and their figures on the release
-layout are in [doc/release.rst](doc/release.rst).
+Own checks on the release layout, run `release_1_0`: SLVT share 0% (RVT 54,309 and
+LVT 9,567 of 63,876 cells), clock skew of the `clk` registers 74.8 ps at SS and 61.0 ps
+at FF, and the abstract, scan shift through 16 chains, mode change, four-state reset
+run, GDS layers and pin order table all passing.
+
+`make ci` passed all nine of its steps in 19.9 minutes on commit `4c6022f`, from a
+clean clone with an empty home folder: bench, coverage and mutants, synthesis,
+equivalence of the synthesized and placed netlists, placement, the early sign-off
+checks, the floorplan check and the abstract check's failing case.
 
 ## What is open
 
@@ -96,7 +103,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (91 minutes on four cores from a clean checkout on an otherwise idle machine) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (164 minutes on four cores from a clean clone in run `release_1_0`, two hours of it in the constraint audit) |
 | `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
 | `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
 | `make view-sdc-compare` | the stand-alone constraints against the source constraints and the flow's final report |
