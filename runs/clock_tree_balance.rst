@@ -2,8 +2,8 @@ Clock tree balance
 ==================
 
 The core clock reaches 12,828 registers, 1,353 clock gates and the clock pins of the
-ten memories. We build it from LVT buffers, price its wires as M5, take the memories'
-clock pins off the net while the tree is built and hang them on it afterwards. Two
+ten memories. The tree is built from LVT buffers and its wires are priced as M5. The memories'
+clock pins are taken off the net while the tree is built and hung on it afterwards. Two
 settings decided the tree's balance: the skew bound of the tree builder, and the
 way the memories are hung on it.
 
@@ -53,8 +53,8 @@ Memory clock pins
 
 Each memory's clock pins load the tree with 25 fF (50 fF for a register file with
 its read and write clocks), more than a whole leaf of 64 registers at 0.45 fF each.
-On a shared leaf net one memory was clocked 52 ps after the registers' mean. We then gave each
-memory a buffer of its own, fed from the input net of the nearest leaf buffer and
+On a shared leaf net one memory was clocked 52 ps after the registers' mean. Each memory was then given
+a buffer of its own, fed from the input net of the nearest leaf buffer and
 copied from it. On ``placement_final`` that left ``u_lq2.lo`` behind a BUFx4 and
 97 ps late, and the waiter store's pair behind BUFx12f and 63 ps early.
 
@@ -91,5 +91,5 @@ What stays open
 After routing the registers' clocks spread over 107 ps at SS (259 to 366 ps). The
 earliest and the latest registers are all in the conflict table's entries, behind
 the entries' clock gates. The port registers stay within
-31 ps of the mean at SS and 26 ps at FF. We have not yet tried to balance the gated
-branches of the conflict table by hand.
+31 ps of the mean at SS and 26 ps at FF. Balancing the gated
+branches of the conflict table by hand has not been tried yet.

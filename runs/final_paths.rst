@@ -1,9 +1,9 @@
 Worst paths of the final layout
 ===============================
 
-We timed the final database of layout ``route_intake`` with the parasitics that
+``make final-paths`` times the final database of layout ``route_intake`` with the parasitics that
 sign-off extracted from it, one mode at one corner in each session, with the mode's
-constraints read as sign-off reads them (``make final-paths``). Setup is taken at SS
+constraints read as sign-off reads them. Setup is taken at SS
 and hold at FF. Each session also gives its worst slack of both kinds, and compares
 it with the flow's final report and with sign-off's figures for that mode and
 corner. The sign-off figures and parasitics come from the whole sign-off run ``signoff_sixth`` on this
@@ -26,8 +26,8 @@ Setup at SS
 The worst functional path is a request input into the address hash. Behind the
 500 ps input budget it passes a hold buffer, the port buffer and a repair buffer
 before the masked parity tree, which synthesis built from the sum outputs of
-full adders (``FAx1``, the kit's only size) and XOR2 cells. We would try the parity
-trees on XOR2 and XNOR2 cells alone next, and failing that, hash from the port
+full adders (``FAx1``, the kit's only size) and XOR2 cells. The next step would be parity
+trees of XOR2 and XNOR2 cells alone, and failing that, a hash from the port
 register a cycle later, which the 6-cycle issue limit allows (5 cycles are used).
 
 .. code-block:: text
@@ -239,8 +239,8 @@ The differences come from extraction. With the flow's own SPEF, the same session
 gives the flow's figures (func SS setup +33.6 and +50.2 ps, hold +25.2 and +18.3 ps),
 and with sign-off's it comes within 0.7 ps of sign-off, but for shift FF setup
 (4.2 ps). The flow's SPEF carries 13% more net capacitance than sign-off's (131.9
-against 116.4 pF on ``route_intake``), and most of that is the extractor's. We extracted
-the same layout again with both sets of rules. The layout tool's own extraction gave
+against 116.4 pF on ``route_intake``), and most of that is the extractor's. The same layout
+was extracted again with both sets of rules. The layout tool's own extraction gave
 132.4 pF with the kit's rules and 131.9 pF with the reduced stack's copy, and
 OpenROAD, as sign-off runs it, 116.4 and 123.3 pF. The flow's setup is
 therefore pessimistic by up to 12 ps at SS, and its hold at SS optimistic by 1.2 to

@@ -8,7 +8,7 @@ corner, towards the read data of the macros, and the strip beyond the east macro
 only those registers (39 um2 in 1,002 um2 a band). The link bands were 26 to 31 % full
 while the waiter region was 52 %.
 
-We narrowed each region to a 5 um strip beside the core's east edge. The registers
+Each region was then narrowed to a 5 um strip beside the core's east edge. The registers
 now lie within 6.1 um of the edge, and the rest of the strip takes link logic:
 
 .. list-table::

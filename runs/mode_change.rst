@@ -2,9 +2,9 @@ Mode change run on the routed netlist
 =====================================
 
 The return from shift mode had no run of its own, and the specification said only that
-both resets must follow it. We settled in "Soldotna-MIS interface", section Scan, the
-order of the two resets and what each reset alone leaves, and wrote a gate-level run
-of it, ``make mode-change``. The RTL has no chains, so the run compiles the routed
+both resets must follow it. The order of the two resets and what each reset alone leaves
+were settled in "Soldotna-MIS interface", section Scan, and a gate-level run of it was
+written as ``make mode-change``. The RTL has no chains, so the run compiles the routed
 netlist with the testbench and its reference model, and builds its scan patterns from
 the chain list that the stitching step writes.
 

@@ -6,8 +6,8 @@ cells. After the swap to scan flops the cells alone took 9,986 um2, and with the
 and the ten macros the plan's die of 120.96 x 193.59 um would have been 60.6 % full
 before any buffer was added.
 
-We sized the die again from that figure. Placement and repair add about 3 %, so we
-aimed at 14,100 um2 of cells, taps and macros at 48 %, which gives a core of about
+The die was sized again from that figure. Placement and repair add about 3 %, so the
+target was 14,100 um2 of cells, taps and macros at 48 %, which gives a core of about
 29,400 um2. At the ratio of 1.6 and on the grids of 1.728 um and 0.27 um the die is
 80 x 1.728 = 138.24 um wide and 819 rows = 221.13 um high. The regions were redrawn
 from the unit areas that the floorplan script finds by name and connectivity:
@@ -50,7 +50,7 @@ waiter counts through the release selection into ``u_rel.rel_data``, 29 cells de
    u_ct.g_entry[31].u_entry.waiters[2]$_DFF_P_/CLK ... u_rel.rel_data[17]$_DFF_P_/D
    -142.3   slack (VIOLATED)
 
-The path is logic, not wire, so we added setup repair after detailed placement and a
+The path is logic, not wire, so setup repair was added after detailed placement and a
 second legalization. It resized about 23,000 cells and added 1.1 % of area:
 
 .. list-table::

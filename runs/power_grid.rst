@@ -3,8 +3,8 @@ Power grid: rail ends beside the macros
 
 The first grid had M5 straps of 0.12 um every 5.376 um for each net, M6 straps of
 0.288 um every 5.376 um and single M7 tracks every 5.376 um, fed at every second M7
-strap over every second M6 strap (10.752 um in both directions). We estimated the
-static drop at placement with the library's power at its default activity and
+strap over every second M6 strap (10.752 um in both directions). The static drop was
+estimated at placement with the library's power at its default activity and
 2 mW and 3 mW for the macros, 52.4 mW in all. The budget is 18.9 mV per rail.
 
 .. code-block:: text
@@ -79,7 +79,7 @@ less than closer M5 straps did:
      - 0.071
      - 0.167
 
-We kept the last row: minimum-width M5 straps every 1.344 um for each net take fewer
+The last row was kept: minimum-width M5 straps every 1.344 um for each net take fewer
 M5 tracks than the first grid and leave no rail end more than 1.344 um from a via
 stack. M6 straps of 0.16 um broke the M6 to M7 connection, and that variant was
 dropped. The grid now takes 7.1 % of the M5 tracks, 16.7 % of M6 and 2.4 % of M7,

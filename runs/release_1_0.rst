@@ -1,7 +1,7 @@
 Release 1.0 run, from a clean clone
 ===================================
 
-We cloned commit ``4c6022f`` into an empty folder beside the locked limits, so that
+The run cloned commit ``4c6022f`` into an empty folder beside the locked limits, so that
 the sign-off command compared them, with an empty ``build`` link, and ran ``make
 signoff`` once. It rebuilt the reduced stack, synthesis, the layout to GDS and the
 hand-off views from the committed files, ran the whole sign-off in both modes at SS, TT

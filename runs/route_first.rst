@@ -1,7 +1,7 @@
 First routed layout
 ===================
 
-We took the placed design of ``placement_gates`` through the clock tree, routing,
+The run took the placed design of ``placement_gates`` through the clock tree, routing,
 the ECO stage and the final stage. The router finished with no violation, the GDS
 kept off M8, M9 and the reserved M7 tracks, and the flow's own timing met at both
 corners. Sign-off then found three faults of the layout and one of the constraints.
@@ -102,4 +102,4 @@ The detailed router reached zero violations in its sixth pass. The clock tree ha
 skew of 85.8 ps, which the record of the clock tree follows up.
 
 Not checked here: DRC, LVS, the grid, IR drop and power, and the clock check of
-sign-off, which we stopped after an hour in favour of the next layout.
+sign-off, which was stopped after an hour in favour of the next layout.

@@ -19,8 +19,8 @@ functional mode at FF:
 Causes
 ------
 
-There were two, which we separated by timing the final layout one corner a session,
-as sign-off does:
+There were two. Timing the final layout one corner a session, as sign-off does,
+separated them:
 
 - The register clock's tree was 190 ps shorter than the core clock's at SS (94 ps
   against 284 ps at its registers) and 135 ps shorter at FF. In the shift mode every
@@ -73,4 +73,4 @@ back end as a whole 16.5 minutes instead of 8. The ECO stage added 686 hold buff
 for the last misses and routed 1,337 nets again without a violation.
 
 Sign-off was not run again on ``route_scenes``. The hold figures above come from
-our own sessions of one corner each, on the final SPEF.
+the project's own timing sessions of one corner each, on the final SPEF.

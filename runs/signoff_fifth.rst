@@ -1,7 +1,7 @@
 Fifth whole sign-off run, from a clean checkout
 ===============================================
 
-We cloned commit ``7bab455``, which carries the recorded figures in
+The run cloned commit ``7bab455``, which carries the recorded figures in
 ``runs/signoff.csv``, into an empty folder with an empty ``build`` link, and ran
 ``make signoff``. It rebuilt everything from the committed files, ran the whole
 sign-off in both modes at SS, TT and FF, and then the project's own checks. It took 91

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-We ran the sign-off command on the first layout with 32 conflict-table entries
+The sign-off command ran on the first layout with 32 conflict-table entries
 (run ``route_ct32``: die 134.784 x 215.730 um, flow slack +69.7 ps setup and +22.9
 ps hold at SS, +8.4 ps hold at FF, no router violation). The run was stopped after 52
 minutes, once every check had reported except mutants, routing, clocks, the

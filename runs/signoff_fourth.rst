@@ -1,7 +1,7 @@
 Fourth whole sign-off run, recorded
 ===================================
 
-We ran the whole sign-off with ``--record`` on commit ``f1f55c2``, on the layout
+The whole sign-off ran with ``--record`` on commit ``f1f55c2``, on the layout
 ``route_credits`` that ``make signoff`` had built from a clean checkout in the third
 run. The flow, rebuilt in the working tree from the same RTL and scripts, gave a DEF
 and a synthesized netlist byte-identical to the clean checkout's. The bench carries

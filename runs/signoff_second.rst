@@ -1,7 +1,7 @@
 Second whole sign-off run
 =========================
 
-We ran the sign-off command on the layout ``route_buffers`` (commit ``c509bd6`` for
+The sign-off command ran on the layout ``route_buffers`` (commit ``c509bd6`` for
 the flow, frozen RTL ``b5dfc9f``), which carries the port buffers and the shift-mode
 constraints that the first run asked for.
 

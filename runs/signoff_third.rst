@@ -1,7 +1,7 @@
 Third whole sign-off run, from a clean checkout
 ===============================================
 
-We cloned commit ``f1558ff`` into an empty folder, linked ``build`` to an empty scratch
+The run cloned commit ``f1558ff`` into an empty folder, linked ``build`` to an empty scratch
 folder and ran ``make signoff``. It rebuilt the reduced stack, synthesis, the layout
 to GDS and the hand-off views, ran the whole sign-off in both modes at every corner,
 and then the project's own checks. It took 93 minutes on four cores, 75 of them in

@@ -45,7 +45,7 @@ Why one file a corner
 
 The sign-off procedure picks the register whose clock arrival, midway between early and late,
 lies nearest the mean at every corner that the session has loaded. Sign-off loads
-one corner a session, so its pin changes with the corner. We first wrote one file a
+one corner a session, so its pin changes with the corner. The generator first wrote one file a
 mode, from a session with all three corners loaded. Its pins lay within 0.42 ps of
 each corner's mean, but a pin's early and late arrivals spread differently from
 another's. At FF, for example:
@@ -55,7 +55,7 @@ another's. At FF, for example:
    u_ct.g_entry[12].u_entry.valid$_DFF_P_/CLK   (clk ^) r 153.03:179.73   all corners
    u_ct.g_entry[9].u_entry.tag[3]$_DFFE_PP_/CLK (clk ^) r 151.14:181.33   FF alone
 
-Port paths then moved by 1.6 to 1.9 ps at TT and FF, beyond the 1 ps that we allow,
+Port paths then moved by 1.6 to 1.9 ps at TT and FF, beyond the 1 ps allowed,
 so a single file a mode could not give sign-off's figures.
 
 The pins are resolved in openroad, not in the place-and-route tool. The sign-off procedures have
@@ -200,9 +200,9 @@ Against sign-off itself
 
 Sign-off extracts its own parasitics, which differ from the flow's SPEF that the
 views hand off, so it chose other reference pins (``u_reg.fatal$_DFFE_PP_/CLK``
-for ``clk`` at SS, for example) and gave other figures. We ran
-``signoff run signoff/soldotna.toml --only slack`` (17 minutes), then generated
-the constraints again with its SPEF in place of the flow's, and timed them in sta
+for ``clk`` at SS, for example) and gave other figures. The run
+``signoff run signoff/soldotna.toml --only slack`` (17 minutes) came first, then the
+constraints were generated again with its SPEF in place of the flow's and timed in sta
 with that SPEF. The generator chose exactly its pins, and the figures equal its
 own:
 
