@@ -22,7 +22,10 @@ BACKEND_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)" RCX_RULES=$(RCX_RULES) \
 
 # STAGE RULES
 # Each stage reads the database of the one before it, and is run again only
-# when its digest changes, as in the placement stages.
+# when its digest changes, as in the placement stages. The stages from routing
+# on extract their layout with the stack's rules.
+
+PNR_EXTRACT := flow/extract_stage.tcl flow/extract.tcl $(RCX_RULES)
 
 $(PNR_DIR)/8_cts.digest: $(PNR_DIR)/7_detail.digest pnr-force
 	$(call pnr_digest,$< flow/cts.tcl $(PNR_COMMON))
@@ -31,19 +34,19 @@ $(PNR_DIR)/8_cts.odb: $(PNR_DIR)/8_cts.digest | $(PNR_DIR)/7_detail.odb
 	$(call pnr_stage,cts.tcl,$(BACKEND_ENV))
 
 $(PNR_DIR)/9_route.digest: $(PNR_DIR)/8_cts.digest pnr-force
-	$(call pnr_digest,$< flow/route.tcl $(PNR_COMMON))
+	$(call pnr_digest,$< flow/route.tcl $(PNR_COMMON) $(PNR_EXTRACT))
 
 $(PNR_DIR)/9_route.odb: $(PNR_DIR)/9_route.digest | $(PNR_DIR)/8_cts.odb
 	$(call pnr_stage,route.tcl,$(BACKEND_ENV))
 
 $(PNR_DIR)/10_eco.digest: $(PNR_DIR)/9_route.digest pnr-force
-	$(call pnr_digest,$< flow/eco.tcl $(PNR_COMMON))
+	$(call pnr_digest,$< flow/eco.tcl $(PNR_COMMON) $(PNR_EXTRACT))
 
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_eco.digest | $(PNR_DIR)/9_route.odb
 	$(call pnr_stage,eco.tcl,$(BACKEND_ENV))
 
 $(PNR_DIR)/final.digest: $(PNR_DIR)/10_eco.digest pnr-force
-	$(call pnr_digest,$< flow/final.tcl $(PNR_COMMON))
+	$(call pnr_digest,$< flow/final.tcl $(PNR_COMMON) $(PNR_EXTRACT))
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.digest | $(PNR_DIR)/10_eco.odb
 	$(call pnr_stage,final.tcl,$(BACKEND_ENV) FINAL_SOURCE=10_eco)

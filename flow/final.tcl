@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extract_stage.tcl]
 set_thread_count $thread_count
 
 foreach liberty [concat $liberty_files $::env(FAST_LIB_FILES)] {
@@ -8,17 +9,16 @@ read_db $build_dir/$::env(FINAL_SOURCE).odb
 source $layer_rc_file
 
 # FINAL DATABASE
-# Written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build_dir/final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, so every corner's SPEF comes from
-# the same extraction.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach name {SS TT FF} {
-  write_spef $build_dir/final_$name.spef
+# The stack has one set of extraction rules, so every corner's SPEF comes
+# from the same extraction.
+extract_stage final $build_dir/final_SS.spef
+foreach name {TT FF} {
+  file copy -force $build_dir/final_SS.spef $build_dir/final_$name.spef
 }
 
 # SCENES

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extract_stage.tcl]
 set_thread_count $thread_count
 
 # SCENES
@@ -83,10 +84,7 @@ check_placement -verbose
 save_stage 9_route
 
 # TIMING ON THE EXTRACTED ROUTES
-# Extraction drops the router's patches from the database, so it comes after
-# the stage is saved.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/9_route.spef
+extract_stage 9_route $build_dir/9_route.spef
 read_spef $build_dir/9_route.spef
 report_worst_slack -max
 report_tns -max

@@ -47,3 +47,32 @@ final-paths:
 		done; \
 	done
 	@cat $(REPORTS_DIR)/final_paths.txt
+
+# EXTRACTION BY LAYER
+# The place-and-route tool's own extraction of the final layout with the
+# stack's rules, against the flow's SPEF, which OpenROAD extracts as sign-off
+# does, by the routing layer that holds nine tenths of a net. Where a sign-off
+# run has written its parasitics, the flow's SPEF must equal them but for the
+# date line.
+
+.PHONY: extraction-compare
+
+extraction-compare:
+	@test -f $(PNR_DIR)/final.odb || { echo "no final database in $(PNR_DIR)" >&2; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@echo "layout: scripts/layout_extract.tcl extracts the final layout"
+	@$(PNR_ENV) RCX_RULES=$(RCX_RULES) EXTRACT_SPEF=$(REPORTS_DIR)/layout_tool.spef \
+		$(PNR) scripts/layout_extract.tcl > $(REPORTS_DIR)/layout_extract.log 2>&1 \
+		|| { tail -n 20 $(REPORTS_DIR)/layout_extract.log; exit 1; }
+	$(PYTHON_EXE) scripts/spef_layers.py --def $(PNR_DIR)/final.def \
+		--spef layout $(REPORTS_DIR)/layout_tool.spef --spef flow $(PNR_DIR)/final_SS.spef
+	@for corner in SS TT FF; do \
+		spef=$(SIGNOFF_DIR)/parasitics/$$corner.spef; \
+		if [ ! -f $$spef ]; then echo "no sign-off parasitics at $$spef"; continue; fi; \
+		grep -v '^\*DATE' $$spef > $(REPORTS_DIR)/signoff_$$corner.body; \
+		grep -v '^\*DATE' $(PNR_DIR)/final_$$corner.spef > $(REPORTS_DIR)/flow_$$corner.body; \
+		if cmp -s $(REPORTS_DIR)/signoff_$$corner.body $(REPORTS_DIR)/flow_$$corner.body; then \
+			echo "flow's $$corner SPEF equals sign-off's"; \
+		else echo "flow's $$corner SPEF differs from sign-off's"; exit 1; fi; \
+	done
+	@rm -f $(REPORTS_DIR)/*.body
