@@ -38,6 +38,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by location after placement"
 
+# CORNERS
+# Every corner is extracted with the reduced stack's rules, derived into the
+# build with the rest of the stack. The kit's own rules count ten layers, and
+# on the seven-layer stack the extractor then reads the wrong table for a wire
+# between two metal layers.
+
+[[corner]]
+name = "SS"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit/rcx_patterns.rules"
+
 # REDUCED STACK
 
 [platform]
