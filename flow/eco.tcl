@@ -27,9 +27,11 @@ unset_dont_use {HB*}
 set block [ord::get_db_block]
 
 # MARGINS
-# The scenes read the same extraction that sign-off times, and on the final
-# layout their worst setup and hold slacks came within 1 ps of sign-off's in
-# every mode and corner. Slack under that bound counts as a violation here.
+# The scenes read the same extraction that sign-off times. On the final
+# layout their worst hold slacks came within 0.1 ps of sign-off's, and the
+# functional setup slacks within 1 ps, so slack under 1 ps counts as a
+# violation here. Shift setup at the fast corner reads 4.2 ps below sign-off,
+# from clock pessimism, with nearly 5 ns to spare.
 set setup_margin 1                    ;# ps
 set hold_margin 1                     ;# ps
 
