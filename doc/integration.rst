@@ -354,8 +354,10 @@ model the functional mode only, with ``scan_en`` at 0. These limits apply:
   so the chip's own drivers apply at the inputs.
 - The memories have typical views only, which every corner reads. The constraints give
   them a 10% derate, and every arc through them is an estimate.
-- The kit has one set of extraction rules, so the three SPEF files hold the same
-  parasitics.
+- The parasitics come from OpenROAD's extraction with the reduced stack's rules
+  (``build/kit/rcx_patterns.rules``, seven routing layers), the extraction that
+  sign-off times at every corner. The stack has one set of rules, so the three SPEF
+  files hold the same parasitics.
 - There is no view of the shift mode. Shift timing is held by the shift constraints.
 
 Hand-off files
@@ -383,7 +385,8 @@ netlist's ports, the pin order, the reserved tracks and the supply straps.
    * - ``soldotna_SS.lib``, ``soldotna_TT.lib``, ``soldotna_FF.lib``
      - timing views, see Timing views
    * - ``soldotna_SS.spef``, ``soldotna_TT.spef``, ``soldotna_FF.spef``
-     - parasitics of the final layout
+     - parasitics of the final layout from OpenROAD's extraction with the reduced
+       stack's rules, equal to the parasitics that sign-off times
    * - ``sdc/soldotna_MODE_CORNER.sdc``
      - constraints that read without any other file, one for each mode (``func``,
        ``shift``) and corner (``SS``, ``TT``, ``FF``), with the port budgets'
