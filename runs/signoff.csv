@@ -10,11 +10,11 @@ soldotna,core_area_um2,28324.5
 soldotna,die_area_um2,29077
 soldotna,excepted_endpoints,1782
 soldotna,exceptions,7
-soldotna,hold_slack_ns,0.005325
+soldotna,hold_slack_ns,0.005505
 soldotna,max_delays_ns,1.25
 soldotna,period_ns,1.25
-soldotna,power_mw,72.826
-soldotna,setup_slack_ns,0.057614
+soldotna,power_mw,72.9195
+soldotna,setup_slack_ns,0.052765
 soldotna,synth_cells,53253
 soldotna,timed_endpoints,53622
 soldotna,wire_length_um,733138
