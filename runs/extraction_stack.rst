@@ -192,10 +192,10 @@ same tables. It differs from the tables on the M2, M3 and M6 ``between`` probes,
 M6 and M7 ``pair`` probes (a spacing between two table rows) and on the crossing probes,
 and the 7% between it and 123.3 pF was not traced further.
 
-Sign-off reads the kit's rules unless a corner names its own. A second ``[[corner]]``
-entry of each locked corner in ``signoff/soldotna.toml`` with
-``rcx = "build/kit/rcx_patterns.rules"`` should then give the 123.3 pF of ``make
-rule-probe-layout``. That change and a sign-off run with it were not made here.
+Sign-off reads the kit's rules unless a corner names its own. Commit ``a929305`` lists
+each corner in ``signoff/soldotna.toml`` with ``rcx = "build/kit/rcx_patterns.rules"``,
+and the whole run ``signoff_seventh`` then extracted 123.3 pF at every corner, the
+figure of ``make rule-probe-layout``.
 
 Check
 -----
