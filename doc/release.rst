@@ -1,5 +1,95 @@
-Soldotna-MIS release 1.0
-========================
+Soldotna-MIS releases
+=====================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with sign-off, the flow and the hand-off parasitics on one
+extraction. The RTL (commit ``c2f549f``) and the layout ``route_intake`` did not change:
+the flow of 1.0.1 routes it again to a DEF equal byte for byte to that of 1.0.
+
+What changed, and why:
+
+- Sign-off extracted every corner with the kit's own rules, which count ten layers. On
+  the seven-layer stack the extractor then reads the wrong table for a wire between two
+  metal layers above M1, and gave 116.4 pF of net capacitance, 5.6% low. The derived
+  rules are right for a block with nothing above M7, and give 123.3 pF (run record
+  "Extraction rules of the reduced stack"). ``signoff/soldotna.toml`` now gives every
+  corner the derived rules, and ``make check-stack-rules``, with its failing case,
+  holds those rules to the reduced LEF in ``make signoff`` and ``make ci``.
+- The flow extracted with the place-and-route tool's own extractor, which gives 131.9
+  pF on the same rules. It now extracts its routed, ECO and final layouts with
+  OpenROAD as sign-off does, so its final SPEF equals sign-off's, its hold figures lie
+  within 0.1 ps of sign-off's and its functional setup figures within 1 ps. The ECO
+  stage repairs to 1 ps in place of 3 ps (run record "Flow extraction on sign-off's
+  rules").
+- The hand-off SPEF of each corner, and the Liberty views and stand-alone constraints
+  written from it, now carry OpenROAD's extraction with the reduced stack's rules
+  (``build/kit/rcx_patterns.rules``), the one sign-off times.
+- Run records and documents say what ran and what it gave. No figure changed with
+  that rewording.
+
+Runs that sign it off: the whole run ``signoff_seventh`` (``signoff run --record`` on
+commit ``2bbba8b``, SIGNOFF PASS, goals 6 of 6), which wrote ``runs/signoff.csv``; the
+release run ``release_1_0_1`` (``make signoff`` from a clean clone of the release commit
+``6c7aa56``, run record "Release 1.0.1 run, from a clean clone"); and ``make ci`` on the
+same commit.
+
+.. list-table:: Figures that moved, ``signoff_sixth`` against ``signoff_seventh``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+     - Change
+   * - Net capacitance, each corner
+     - 116.4 pF
+     - 123.3 pF
+     - +5.9%
+   * - Setup slack, functional SS
+     - +57.6 ps
+     - +52.8 ps
+     - -4.8 ps
+   * - Hold slack, FF
+     - +5.3 ps
+     - +5.5 ps
+     - +0.2 ps
+   * - Hold slack, SS
+     - +17.1 ps
+     - +16.8 ps
+     - -0.3 ps
+   * - Power, bench workload at SS
+     - 72.83 mW
+     - 72.92 mW
+     - +0.1%
+   * - Flow's final setup at SS against sign-off's
+     - -7.4 ps
+     - -0.2 ps
+     -
+   * - Flow's final hold at FF against sign-off's
+     - -1.3 ps
+     - 0.0 ps
+     -
+
+The drop (9.93 mV), cell counts, die, wire length, coverage, mutants and bench figures
+did not move. The hand-off views are those of release 1.0 below, built by the same
+targets, with the SPEF now from sign-off's extraction. What release 1.0 does not cover
+still holds.
+
+What is open
+~~~~~~~~~~~~
+
+- The locked cell limit is twice the specification's planned size, and the block is
+  36% over that size as placed (63,876 logic cells). No recovery has been tried.
+- Hold slack at FF is thin (+5.5 ps in run ``signoff_seventh``).
+- The kit has one set of extraction rules, so the slow and fast corners differ in
+  their libraries alone.
+- ``make view-sdc-compare`` still misses the flow's own final report on two figures,
+  functional FF setup by 1.0 ps and shift FF setup by 4.2 ps (run record "Hand-off
+  constraints that stand alone", section "Release 1.0.1").
+
+Release 1.0
+-----------
 
 Release 1.0 is the block as it is handed to chip integration: the RTL of commit
 ``c2f549f`` (32 conflict-table entries, the intake enable reset to 0), laid out as
@@ -17,7 +107,7 @@ shift, mode change, four-state reset and clock skew. ``make ci`` passed 9 of 9 s
 the same commit. Later commits change documents and run records only.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes them into ``build/views`` from the final layout. "Soldotna-MIS
 integration notes" says how to place the block and what each view models.
@@ -59,7 +149,7 @@ integration notes" says how to place the block and what each view models.
        ``flow/stack/derive_stack.tcl``
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - The locked cell limit is twice the specification's planned size, and the block is
   36% over that size as placed (63,876 logic cells). The account by class is in
@@ -72,7 +162,7 @@ What is open
   causes are known (run record "Hand-off constraints that stand alone").
 
 What the release does not cover
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The memories have typical-only timing views, so timing, power and drop through them
   are estimates, and the GDS holds them as empty cells.

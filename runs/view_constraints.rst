@@ -244,3 +244,27 @@ To rerun on the layout to be handed off, after ``make views``:
 
 The six generator sessions and the comparison's twelve run single-threaded, four at
 a time, and took 19 minutes on the old layout.
+
+Release 1.0.1
+-------------
+
+With the flow extracting as sign-off does, ``make view-sdc-compare`` on ``route_intake``
+with the flow of release 1.0.1 (commit ``9d9b798``) finds the generated constraints,
+the source constraints and the flow's final report in agreement on every figure but
+two:
+
+.. code-block:: text
+
+   mode   corner figure                    flow    source     views
+   func   SS     setup                    52.60     52.77     52.77
+   func   FF     setup                   365.30    364.28    364.28
+   shift  FF     setup                  4898.80   4902.98   4902.98
+   FAIL func FF setup: views 364.276 ps, flow 365.300 ps
+   FAIL shift FF setup: views 4902.982 ps, flow 4898.800 ps
+   2 figures differ by more than 1.0 ps or are missing
+
+The port figures at SS, which missed by up to 2.0 ps on the flow's own extraction,
+now agree. Shift FF setup still misses by 4.2 ps from clock pessimism removal, and
+functional FF setup by 1.0 ps, just over the comparison's 1.0 ps bound, in the flow's
+one session with four scenes. The hand-off SPEF is now sign-off's, so the generated
+constraints' reference pins belong to the parasitics that sign-off times.

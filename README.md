@@ -10,34 +10,36 @@ macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.0, signed off by the sign-off command.** `make signoff` from a
-clean clone of commit `4c6022f`, beside the locked limits, rebuilt everything and gave
-SIGNOFF PASS in both modes at SS, TT and FF, with the limits compared, the outline goal
-met, every figure within its record, and every own check passing (run `release_1_0`,
-[record](runs/release_1_0.rst)). `make ci` passed 9 of 9 steps on the same commit from
-a clean clone with an empty home folder. The release note is
-[doc/release.rst](doc/release.rst). The figures below come from the whole run
-`signoff_sixth` on the same layout ([record](runs/signoff_sixth.rst)), which the
-release run reproduced. The open items below stand beside the pass.
+**Status: release 1.0.1, signed off by the sign-off command.** `make signoff` from a
+clean clone of commit `6c7aa56`, beside the locked limits, gave SIGNOFF PASS in both
+modes at SS, TT and FF, every corner extracted with the reduced stack's rules, with the
+limits compared, the outline goal met, every figure within its record, and every own
+check passing (run `release_1_0_1`, [record](runs/release_1_0_1.rst)). `make ci` passed
+11 of 11 steps on the same commit from a clean clone with an empty home folder. The
+release note is [doc/release.rst](doc/release.rst). The figures below come from the
+whole run `signoff_seventh` on the same layout ([record](runs/signoff_seventh.rst)),
+which wrote `runs/signoff.csv` and which the release run reproduced. The open items
+below stand beside the pass.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff_sixth` on commit `cf02fbf` (layout
+Figures come from the whole sign-off run `signoff_seventh` on commit `2bbba8b` (layout
 `route_intake`, RTL of commit `c2f549f`), whose main figures are kept in
 `runs/signoff.csv` (written by the sign-off command's `--record`), unless the source
-says otherwise. Figures that rest on the memories' typical-only views (timing through
-them, power and IR drop) are estimates.
+says otherwise. Sign-off extracts every corner with the reduced stack's rules, and the
+hand-off SPEF is that same extraction. Figures that rest on the memories'
+typical-only views (timing through them, power and IR drop) are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +57.6 ps (functional), +4.81 ns (shift) | sign-off slack, all modes and corners pass |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +5.3 ps at FF, +17.1 ps at SS | sign-off slack |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +52.8 ps (functional), +4.81 ns (shift) | sign-off slack, all modes and corners pass |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +5.5 ps at FF, +16.8 ps at SS | sign-off slack |
 | Register clock, scan shift | 100 MHz each | met | sign-off slack |
 | Port budgets, drivers, loads | requirement 6 | held by the SDCs; worst port path of each group in [final_paths](runs/final_paths.rst) | sign-off sdc, constrained, exceptions, clocks |
 | Utilization | 48% | 47.7% placed, 49.7% routed | `make check-floorplan`, sign-off |
 | Outline | 1.6:1, long edges east and west; goal 28,800 to 29,350 um2 | 134.784 x 215.730 um (1.601), 29,077 um2, core 28,325 um2 | `make check-floorplan`, sign-off goals |
 | Static IR drop per rail | <= 3% (18.9 mV) | 9.93 mV (1.58%), worse rail | sign-off ir |
-| Power, bench workload at SS | recorded | 72.8 mW, 62.0 of it in the memories | sign-off power |
+| Power, bench workload at SS | recorded | 72.9 mW, 62.0 of it in the memories | sign-off power |
 | Scan | 16 chains, clock gating, synchronous reset | 16 chains of 756 flops, 1,297 clock gates | `make check-floorplan`, synthesis |
 | GDS layers | nothing on M8, M9 or a reserved M7 track | none | `make check-gds` |
 | Cells | about 47,000 | 53,263 at synthesis; 63,876 logic cells as placed | sign-off size, `make cell-account` on `route_intake`, see `doc/plan.rst` |
@@ -73,18 +75,22 @@ checks, the floorplan check and the abstract check's failing case.
   location before the tree is built; about 900 of the 4,534 design repair buffers kept
   from global placement, which a later repair did not need; and 514 tie cells, one a
   tied pin, where one a memory would serve. No recovery has been tried.
-- Hold slack is thin: +5.3 ps at FF on the worst path (a scan link between two clock
-  leaves), with 8 ps of uncertainty already in the constraints. The layout's final
-  hold repair aims at 3 ps, and its own figures lie within 1.3 ps of sign-off's on
-  this layout ([final_paths](runs/final_paths.rst)).
-- The flow's extraction gives 13% more net capacitance than sign-off's, so its setup
-  figures lie up to 7.4 ps below sign-off's, and the hand-off SPEF is the flow's.
+- Hold slack is thin: +5.5 ps at FF on the worst path (a scan link), with 8 ps of
+  uncertainty already in the constraints. The flow now extracts with sign-off's
+  command and rules, so its final hold figures lie within 0.1 ps of sign-off's, and its
+  ECO stage repairs hold and setup to 1 ps ([record](runs/flow_extraction.rst)).
+- The kit has one set of extraction rules, so the slow and fast corners differ in
+  their libraries alone, with no minimum or maximum RC. The place-and-route tool's own
+  extractor gives 7% more net capacitance than OpenROAD's on the same rules (131.9
+  against 123.3 pF, `make extraction-compare`); the flow no longer uses it, and the
+  difference was not traced beyond the patterns in the run record "Extraction rules of
+  the reduced stack".
 - The stand-alone constraints in the views give the source constraints' figures
   exactly, but `make view-sdc-compare` fails against the flow's own final report on
-  five figures, by up to 2.0 ps at SS (port paths, whose reference pin the flow
-  chooses in the place-and-route tool with all scenes loaded) and by 4.2 ps on shift
-  FF setup (the two timers remove different clock pessimism on a path with 4.9 ns of
-  slack) ([record](runs/view_constraints.rst)).
+  two figures: by 1.0 ps on functional FF setup and by 4.2 ps on shift FF setup (the
+  two timers remove different clock pessimism on a path with 4.9 ns of slack), from
+  a run on `route_intake` with the flow of release 1.0.1
+  ([record](runs/view_constraints.rst)).
 - Timing, power and drop through the memories rest on their typical-only views and
   are estimates. The ASAP7 kit has no antenna rules and no device-level LVS deck, so
   LVS traces metal to the cells' pins only.
@@ -107,11 +113,14 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 | `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
 | `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
 | `make view-sdc-compare` | the stand-alone constraints against the source constraints and the flow's final report |
+| `make extraction-compare` | the place-and-route tool's own extraction against the flow's by layer, and the flow's SPEF against a sign-off run's |
+| `make rule-probe`, `make rule-probe-layout` | extraction of probe patterns and of the routed layout with the kit's and the derived rules |
 | `make model` | the two protocol models (Debian package rumur; outside CI) |
 | `make bench` | every testbench run in the simulator |
 
 The project's own checks, each seen to fail on a bad input in `tests/cases/` or on a
-broken copy: `check-floorplan` (utilization, outline, pin sides and order, macros,
+broken copy: `check-stack-rules` (the derived extraction rules against the reduced
+LEF and the kit's tables), `check-floorplan` (utilization, outline, pin sides and order, macros,
 keep-outs, reserved M7 tracks, the grid's track shares, chains, layers), `check-gds`
 (no shape on M8, M9 or a reserved M7 track), `check-abstract` (the LEF's size, pins,
 pin order, reserved tracks, layers and supply straps), `check-pin-order-table` (the
@@ -135,5 +144,5 @@ test that asks for them.
 - `doc/units.rst`: units, instance names and the signals between them
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for chip integration, with the pin order table
-- `doc/release.rst`: release 1.0
+- `doc/release.rst`: releases 1.0 and 1.0.1
 - `runs/`: the run table `runs.csv` and a record of each run that decided something
