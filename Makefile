@@ -101,7 +101,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
+# Sign-off reads the derived extraction rules at every corner, even for the bench.
+ci-bench: $(KIT_FILES)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-place: $(CI_PLACE_TARGET)
