@@ -26,13 +26,15 @@ What changed, and why:
 - The hand-off SPEF of each corner, and the Liberty views and stand-alone constraints
   written from it, now carry OpenROAD's extraction with the reduced stack's rules
   (``build/kit/rcx_patterns.rules``), the one sign-off times.
+- ``make ci`` builds the reduced stack before its bench step, because sign-off now
+  reads the derived rules at every corner, even for the bench.
 - Run records and documents say what ran and what it gave. No figure changed with
   that rewording.
 
 Runs that sign it off: the whole run ``signoff_seventh`` (``signoff run --record`` on
 commit ``2bbba8b``, SIGNOFF PASS, goals 6 of 6), which wrote ``runs/signoff.csv``; the
 release run ``release_1_0_1`` (``make signoff`` from a clean clone of the release commit
-``6c7aa56``, run record "Release 1.0.1 run, from a clean clone"); and ``make ci`` on the
+``fb62463``, run record "Release 1.0.1 run, from a clean clone"); and ``make ci`` on the
 same commit.
 
 .. list-table:: Figures that moved, ``signoff_sixth`` against ``signoff_seventh``

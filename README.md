@@ -11,7 +11,7 @@ macros.
 ![Routed layout](runs/layout.png)
 
 **Status: release 1.0.1, signed off by the sign-off command.** `make signoff` from a
-clean clone of commit `6c7aa56`, beside the locked limits, gave SIGNOFF PASS in both
+clean clone of commit `fb62463`, beside the locked limits, gave SIGNOFF PASS in both
 modes at SS, TT and FF, every corner extracted with the reduced stack's rules, with the
 limits compared, the outline goal met, every figure within its record, and every own
 check passing (run `release_1_0_1`, [record](runs/release_1_0_1.rst)). `make ci` passed
@@ -57,10 +57,11 @@ LVT 9,567 of 63,876 cells), clock skew of the `clk` registers 74.8 ps at SS and 
 at FF, and the abstract, scan shift through 16 chains, mode change, four-state reset
 run, GDS layers and pin order table all passing.
 
-`make ci` passed all nine of its steps in 19.9 minutes on commit `4c6022f`, from a
+`make ci` passed all 11 of its steps in 14.7 minutes on commit `fb62463`, from a
 clean clone with an empty home folder: bench, coverage and mutants, synthesis,
 equivalence of the synthesized and placed netlists, placement, the early sign-off
-checks, the floorplan check and the abstract check's failing case.
+checks, the floorplan check, the abstract check's failing case, and the extraction
+rules check with its failing case.
 
 ## What is open
 
