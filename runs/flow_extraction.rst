@@ -37,7 +37,8 @@ reduced stack").
 The flow no longer uses that extractor. Its SPEF comes from the command sign-off runs,
 so the bound between the two is nil: the same target then compares the flow's SPEF of
 each corner with the parasitics that a sign-off run wrote, and requires them to be equal
-but for the date line. Against the sign-off run on the reduced stack's rules:
+but for the date line. Against the parasitics of the whole run ``signoff_seventh``, on
+the reduced stack's rules:
 
 .. code-block:: text
 
