@@ -16,3 +16,4 @@ route_credits,final,0.034,0.000,0.006,0,0,14203,block-side credit counts and the
 route_intake,final,0.050,0.000,0.004,0,0,14067,intake enable reset to 0 (c2f549f); 53263 cells at synthesis; whole sign-off run signoff_sixth
 route_intake,final,0.050,0.000,0.004,0,0,14067,release 1.0: make signoff from a clean clone of 4c6022f rebuilt this layout exactly (run release_1_0)
 route_intake,final,0.053,0.000,0.006,0,0,14067,flow extracts with OpenROAD on the stack's rules as sign-off does (9d9b798); same DEF as release 1.0; flow figures within 0.1 ps (hold) and 1 ps (functional setup) of sign-off
+route_intake,final,0.053,0.000,0.006,0,0,14067,release 1.0.1: a clean clone rebuilt this layout exactly and make signoff passed on fb62463 with every corner on the derived rules (run release_1_0_1)

@@ -52,10 +52,11 @@ typical-only views (timing through them, power and IR drop) are estimates.
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-Own checks on the release layout, run `release_1_0`: SLVT share 0% (RVT 54,309 and
-LVT 9,567 of 63,876 cells), clock skew of the `clk` registers 74.8 ps at SS and 61.0 ps
-at FF, and the abstract, scan shift through 16 chains, mode change, four-state reset
-run, GDS layers and pin order table all passing.
+Own checks on the release layout, run `release_1_0_1`: the extraction rules check, SLVT
+share 0% (RVT 54,309 and LVT 9,567 of 63,876 cells), clock skew of the `clk`
+registers 76.3 ps at SS and 64.4 ps at FF from the hand-off SPEF, and the floorplan,
+abstract, scan shift through 16 chains, mode change, four-state reset run, GDS layers
+and pin order table all passing.
 
 `make ci` passed all 11 of its steps in 14.7 minutes on commit `fb62463`, from a
 clean clone with an empty home folder: bench, coverage and mutants, synthesis,
@@ -110,7 +111,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (164 minutes on four cores from a clean clone in run `release_1_0`, two hours of it in the constraint audit) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (21 minutes to build from a clean clone and 139 to sign off on four cores in run `release_1_0_1`, 128 of them in the constraint audit) |
 | `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
 | `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
 | `make view-sdc-compare` | the stand-alone constraints against the source constraints and the flow's final report |
