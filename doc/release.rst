@@ -33,9 +33,10 @@ What changed, and why:
 
 Runs that sign it off: the whole run ``signoff_seventh`` (``signoff run --record`` on
 commit ``2bbba8b``, SIGNOFF PASS, goals 6 of 6), which wrote ``runs/signoff.csv``; the
-release run ``release_1_0_1`` (``make signoff`` from a clean clone of the release commit
-``fb62463``, run record "Release 1.0.1 run, from a clean clone"); and ``make ci`` on the
-same commit.
+release run ``release_1_0_1`` (``make signoff`` on the release commit ``fb62463`` in a
+clean clone whose layout and views it had built from an empty ``build`` link, run
+record "Release 1.0.1 run, from a clean clone"); and ``make ci`` from a clean clone of
+the same commit.
 
 .. list-table:: Figures that moved, ``signoff_sixth`` against ``signoff_seventh``
    :header-rows: 1

@@ -10,8 +10,10 @@ macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.0.1, signed off by the sign-off command.** `make signoff` from a
-clean clone of commit `fb62463`, beside the locked limits, gave SIGNOFF PASS in both
+**Status: release 1.0.1, signed off by the sign-off command.** `make signoff` on
+commit `fb62463`, in a clean clone beside the locked limits whose empty `build` link it
+had filled from the committed files (the clone was made one commit of records and
+documents earlier, see the record), gave SIGNOFF PASS in both
 modes at SS, TT and FF, every corner extracted with the reduced stack's rules, with the
 limits compared, the outline goal met, every figure within its record, and every own
 check passing (run `release_1_0_1`, [record](runs/release_1_0_1.rst)). `make ci` passed
