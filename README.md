@@ -12,8 +12,9 @@ macros.
 
 **Status: release 1.0.1, signed off by the sign-off command.** `make signoff` on
 commit `fb62463`, in a clean clone beside the locked limits whose empty `build` link it
-had filled from the committed files (the clone was made one commit of records and
-documents earlier, see the record), gave SIGNOFF PASS in both
+had filled from the committed files (the clone was made at commit `0d281b7`, four
+commits earlier, and the later commits touch no input of the layout, see the record),
+gave SIGNOFF PASS in both
 modes at SS, TT and FF, every corner extracted with the reduced stack's rules, with the
 limits compared, the outline goal met, every figure within its record, and every own
 check passing (run `release_1_0_1`, [record](runs/release_1_0_1.rst)). `make ci` passed
