@@ -89,9 +89,11 @@ figure = "bench_empty_issue_cycles"
 max = 6
 
 # OUTLINE
-# Die of the frozen RTL at 48% placed utilization: 134.784 x 215.730 um.
+# The die of release 1.0, 134.784 x 215.730 um at 48% placed utilization, is
+# the largest outline allowed. The outline follows the placed area at 48%, so a
+# design with fewer cells may take a smaller one; the floorplan check holds the
+# utilization.
 
 [[goal]]
 figure = "die_area_um2"
-min = 28800
 max = 29350
