@@ -25,11 +25,16 @@ set utilization_target 48.0
 set utilization_tolerance 2.0
 
 # REGIONS
-# x and y ranges in um from the die's lower-left corner
+# x and y ranges in um from the die's lower-left corner. The strips and the
+# north band keep their depth when the die changes, so the conflict table,
+# the least filled region, takes up the difference.
 set west_strip_right 10.0
 set south_strip_top 55.0
-set table_region {10.0 55.0 92.0 155.0}
-set link_region_left 92.0
+set north_band_depth 60.7              ;# waiter store pair and its control
+set link_region_width 42.8             ;# two link memories, their channel and the output strip
+set link_region_left [expr {$die_width - $link_region_width}]
+set table_region [list $west_strip_right $south_strip_top $link_region_left \
+  [expr {$die_height - $north_band_depth}]]
 set link_count 4
 
 # MACROS

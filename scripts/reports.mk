@@ -76,3 +76,16 @@ extraction-compare:
 		else echo "flow's $$corner SPEF differs from sign-off's"; exit 1; fi; \
 	done
 	@rm -f $(REPORTS_DIR)/*.body
+
+# OUTLINE
+# The smallest die that holds the placed cells, taps and macros at the
+# utilization target, from any placed DEF (OUTLINE_DEF)
+
+OUTLINE_DEF ?= $(PNR_DIR)/7_detail.def
+
+.PHONY: outline
+outline:
+	@test -f $(OUTLINE_DEF) || { echo "no placed DEF $(OUTLINE_DEF)" >&2; exit 1; }
+	@$(PNR_ENV) OUTLINE_DEF=$(OUTLINE_DEF) $(PNR) scripts/outline.tcl > $(PNR_DIR)/outline.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/outline.log; exit 1; }
+	@grep '^placed\|^outline\|^settings' $(PNR_DIR)/outline.log
