@@ -230,6 +230,318 @@ while {$gap > $step / 2} {
 puts [format "%s delayed by %d buffers, %.1f ps from %s at its registers" \
   $register_clock_port $delay_buffers $gap $core_clock_port]
 
+# SCAN CHAINS ALONG THE TREE
+# The placement stitched the chains by location, before the tree existed, so
+# most links joined flops of different leaf buffers and hold repair buffered
+# them. They are stitched again here, before repair, with the flops of each
+# leaf buffer kept together and, under it, those of each clock gate.
+
+# Leaf net of a clock net: the output of the first driver above it that is not
+# a clock gate. Also the clock port at the root.
+proc clock_leaf {net} {
+  set leaf ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      if {$leaf eq ""} {
+        set leaf $net
+      }
+      return [list $leaf [[lindex $bterms 0] getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      set input [$driver findITerm CLK]
+    } else {
+      if {$leaf eq ""} {
+        set leaf $net
+      }
+      set input [$driver getFirstInput]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "clock net [$net getName] leads to no port"
+}
+
+set leaf_of [dict create]
+set leaf_flops [dict create]
+set leaf_port [dict create]
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"
+      || [string match $sync_first_stage [$inst getName]]} {
+    continue
+  }
+  set gate [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_of $gate]} {
+    dict set leaf_of $gate [clock_leaf $gate]
+  }
+  lassign [dict get $leaf_of $gate] leaf port
+  lassign [$inst getLocation] x y
+  dict lappend leaf_flops $leaf [list $inst $port $gate $x $y]
+  dict set leaf_port $leaf $port
+  incr scan_flop_count
+}
+
+# Flops of a list of leaves in the given direction of y: leaf by leaf, and
+# inside a leaf gate by gate
+proc leaf_order {leaves direction} {
+  global leaf_flops
+  set order {}
+  foreach leaf [lsort -real $direction -index 3 $leaves] {
+    set gates [dict create]
+    foreach flop [dict get $leaf_flops [lindex $leaf 0]] {
+      dict lappend gates [lindex $flop 2] $flop
+    }
+    set gate_order {}
+    dict for {gate flops} $gates {
+      set sum_y 0.0
+      foreach flop $flops {
+        set sum_y [expr {$sum_y + [lindex $flop 4]}]
+      }
+      lappend gate_order [list [expr {$sum_y / [llength $flops]}] [lsort -integer $direction -index 4 $flops]]
+    }
+    foreach entry [lsort -real $direction -index 0 $gate_order] {
+      lappend order {*}[lindex $entry 1]
+    }
+  }
+  return $order
+}
+
+set register_leaves {}
+set core_leaves {}
+dict for {leaf flops} $leaf_flops {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    set sum_x [expr {$sum_x + [lindex $flop 3]}]
+    set sum_y [expr {$sum_y + [lindex $flop 4]}]
+  }
+  set count [llength $flops]
+  set entry [list $leaf $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  if {[dict get $leaf_port $leaf] eq $core_clock_port} {
+    lappend core_leaves $entry
+  } else {
+    lappend register_leaves $entry
+  }
+}
+
+# The register clock's flops head the chain that the placement gave its
+# lockup latch, which is kept.
+set register_chain $scan_chains
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_lockup_(\d+)$} [$inst getName] -> chain]} {
+    set register_chain [expr {min($register_chain, $chain)}]
+  }
+}
+if {$register_chain == $scan_chains} {
+  set register_chain 0
+}
+set head [expr {$register_chain * $scan_flop_count / $scan_chains}]
+set register_count [tcl::mathop::+ 0 {*}[lmap leaf $register_leaves {lindex $leaf 1}]]
+
+# Core leaves are cut into twice as many strips as chains, by x and of about
+# equal count with the register block counted in. Each chain climbs one strip
+# and comes back down the next, so that its ends lie near the south edge with
+# the scan ports.
+set strip_count [expr {2 * $scan_chains}]
+set strips [lrepeat $strip_count {}]
+set counted 0
+foreach leaf [lsort -real -index 2 $core_leaves] {
+  if {$counted >= $head && $register_count > 0} {
+    incr counted $register_count
+    set register_count 0
+  }
+  set count [lindex $leaf 1]
+  set strip [expr {min($strip_count - 1, int(($counted + $count / 2.0) * $strip_count / $scan_flop_count))}]
+  lset strips $strip [concat [lindex $strips $strip] [list $leaf]]
+  incr counted $count
+}
+set core_order {}
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+  set direction [expr {$strip % 2 == 0 ? "-increasing" : "-decreasing"}]
+  lappend core_order {*}[leaf_order [lindex $strips $strip] $direction]
+}
+set order [concat [lrange $core_order 0 $head-1] [leaf_order $register_leaves -increasing] \
+  [lrange $core_order $head end]]
+
+# Chains of equal length, within one flop
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $scan_flop_count / $scan_chains}]
+  set last [expr {($chain + 1) * $scan_flop_count / $scan_chains - 1}]
+  lappend chains [lrange $order $first $last]
+}
+
+# Scan input of each chain: the net that reaches the scan pin of its first
+# member, past the port's own buffer
+proc chain_head {net} {
+  global lockup_master
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+        return $net
+      }
+      set next [[$inst getFirstOutput] getNet]
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  error "no scan pin behind port net [$net getName]"
+}
+
+set heads {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend heads [chain_head [[$block findBTerm "${scan_in_port}\[$chain\]"] getNet]]
+}
+
+# Old links off
+set old_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    set iterm [$inst findITerm SI]
+  } elseif {[string match scan_lockup_* $name]} {
+    set iterm [$inst findITerm D]
+  } elseif {[string match scan_out_buffer_* $name]} {
+    set iterm [$inst findITerm A]
+  } else {
+    continue
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# New links
+set lockup [[ord::get_db] findMaster $lockup_master]
+set chain_file [open $build_dir/scan_chains.csv w]
+puts $chain_file "chain,position,instance,clock"
+set lockups {}
+set new_latches 0
+set leaf_links 0
+set gate_links 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set previous [lindex $heads $chain]
+  set previous_port ""
+  set previous_leaf ""
+  set previous_gate ""
+  set position 0
+  foreach member [lindex $chains $chain] {
+    lassign $member inst port gate x y
+    set leaf [lindex [dict get $leaf_of $gate] 0]
+
+    # A lockup latch beside the launching flop, on its leaf net, which is
+    # transparent while that clock is low
+    if {$previous_port ne "" && $port ne $previous_port} {
+      if {[lsearch $lockups $chain] >= 0} {
+        error "chain $chain changes clock twice"
+      }
+      set latch [$block findInst "scan_lockup_$chain"]
+      if {$latch eq "NULL"} {
+        set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+        [$latch findITerm Q] connect [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+        set new_latches 1
+      }
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect $previous_leaf
+      $latch setLocation {*}$previous_location
+      $latch setPlacementStatus PLACED
+
+      # Repair would size the latch up for its wire to the next leaf, and the
+      # chain check holds it to the lockup master.
+      set_dont_touch [get_cells [$latch getName]]
+      set previous [[$latch findITerm Q] getNet]
+      lappend lockups $chain
+      puts $chain_file "$chain,$position,[$latch getName],$previous_port"
+      incr position
+    } elseif {$previous_leaf ne ""} {
+      incr leaf_links [expr {$leaf ne $previous_leaf}]
+      incr gate_links [expr {$gate ne $previous_gate}]
+    }
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set previous_port $port
+    set previous_leaf $leaf
+    set previous_gate $gate
+    set previous_location [list $x $y]
+    puts $chain_file "$chain,$position,[$inst getName],$port"
+    incr position
+  }
+
+  set out_buffer [$block findInst "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  $out_buffer setLocation {*}$previous_location
+  $out_buffer setPlacementStatus PLACED
+}
+close $chain_file
+if {$new_latches} {
+  global_connect
+}
+
+# Latches of the placed chains that no chain needs now
+foreach latch [$block getInsts] {
+  if {[string match scan_lockup_* [$latch getName]] && [[$latch findITerm D] getNet] eq "NULL"} {
+    set output [[$latch findITerm Q] getNet]
+    odb::dbInst_destroy $latch
+    odb::dbNet_destroy $output
+  }
+}
+
+# Buffers that served only old links
+set removed 0
+while {[llength $old_nets] > 0} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+      || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set input [[$driver getFirstInput] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend old_nets $input
+  incr removed
+}
+
+set lengths [lmap members $chains {llength $members}]
+set links [expr {$scan_flop_count - $scan_chains - [llength $lockups]}]
+puts "scan restitch: [dict size $leaf_flops] leaf nets, [dict size $leaf_of] clock gate nets"
+puts "scan restitch: $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength $lockups] lockup latches, $removed buffers removed"
+puts "scan restitch: $links links between flops, $leaf_links across leaves, $gate_links across clock gate nets"
+
 # SCAN ENABLE
 # The placement gave scan_en a buffer tree. A port that still drives many pins
 # means that the tree was lost.
