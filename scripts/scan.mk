@@ -69,3 +69,18 @@ mode-change-case: $(MODE_LAYOUT)
 		if [ "$$(tail -n 1 $(MODE_DIR)/case.txt)" != "mode change: FAIL on chains $(MODE_CASE_CHAIN)" ]; then \
 			echo "mode change did not fail on exactly chain $(MODE_CASE_CHAIN)" >&2; exit 1; fi
 	@echo "mode change failed the broken copy on chain $(MODE_CASE_CHAIN), as it must"
+
+# SCAN LINKS
+# Links of the chains by the clock leaves that they join, with the hold
+# buffers on each kind, in any layout named as SCAN_LINKS_DB.
+
+SCAN_LINKS_DB ?= $(PNR_DIR)/final.odb
+
+.PHONY: scan-links
+
+scan-links:
+	@test -f $(SCAN_LINKS_DB) || { echo "no layout $(SCAN_LINKS_DB)" >&2; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@$(PNR_ENV) SCAN_LINKS_DB=$(SCAN_LINKS_DB) $(PNR) scripts/scan_links.tcl > $(SCAN_DIR)/links.log 2>&1; \
+		status=$$?; sed -n '/^scan links/,$$p' $(SCAN_DIR)/links.log; \
+		if [ $$status -ne 0 ]; then tail -n 5 $(SCAN_DIR)/links.log; fi; exit $$status
