@@ -554,6 +554,20 @@ proc scan_loads {net} {
   return $found
 }
 
+# The clock tree stage stitches the chains again. Its layout, or the final
+# one, then holds the chains that are checked.
+set chain_def $::env(CHECK_DEF)
+if {[info exists ::env(CHAIN_DEF)] && $::env(CHAIN_DEF) ne "" && $::env(CHAIN_DEF) ne $chain_def} {
+  set chain_def $::env(CHAIN_DEF)
+  ord::clear
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $chain_def
+  set block [ord::get_db_block]
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} {
@@ -656,7 +670,7 @@ if {$gate_faults > 0} {
   lappend chain_faults "$gate_faults clock gates without $scan_enable_port"
 }
 result scan_chains [expr {[llength $chain_faults] == 0}] \
-  [join [linsert [lrange $chain_faults 0 9] 0 "[llength $lengths] chains of [join $lengths /] flops, $lockups lockup latches"] "; "]
+  [join [linsert [lrange $chain_faults 0 9] 0 "[llength $lengths] chains of [join $lengths /] flops, $lockups lockup latches in [file tail $chain_def]"] "; "]
 
 if {$failures > 0} {
   puts "floorplan check: $failures checks failed"

@@ -1,12 +1,14 @@
 # SCAN SHIFT SIMULATION
-# The placed netlist by default, or any stitched netlist as SCAN_NETLIST. The
-# chain list is the one that the stitching step wrote.
+# The final netlist by default, or any netlist as SCAN_NETLIST with its chain
+# list as SCAN_CHAINS. The clock tree stage stitches the chains again and
+# writes scan_chains.csv, and the placement's own chains are listed in
+# scan_chains_placed.csv.
 
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
 ifeq ($(origin SCAN_NETLIST),undefined)
-SCAN_NETLIST = $(PNR_DIR)/7_detail.v
-SCAN_LAYOUT = $(PNR_DIR)/7_detail.odb
+SCAN_NETLIST = $(PNR_DIR)/final.v
+SCAN_LAYOUT = $(PNR_DIR)/final.odb
 endif
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) \
@@ -84,3 +86,10 @@ scan-links:
 	@$(PNR_ENV) SCAN_LINKS_DB=$(SCAN_LINKS_DB) $(PNR) scripts/scan_links.tcl > $(SCAN_DIR)/links.log 2>&1; \
 		status=$$?; sed -n '/^scan links/,$$p' $(SCAN_DIR)/links.log; \
 		if [ $$status -ne 0 ]; then tail -n 5 $(SCAN_DIR)/links.log; fi; exit $$status
+
+# CHAINS ON THE TREE
+# The clock tree stage stitches the chains again, so the floorplan check reads
+# them from the newest of the placed, tree and final layouts.
+
+check-floorplan: export CHAIN_DEF = $(shell ls -t $(PNR_DIR)/7_detail.def $(PNR_DIR)/8_cts.def \
+	$(PNR_DIR)/final.def 2>/dev/null | head -n 1)
