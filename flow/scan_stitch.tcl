@@ -60,23 +60,6 @@ puts "scan stitch: $flop_count scan flops"
 # count. Each chain runs north through one strip and back south through the
 # next, so both its ends lie near the south edge where the scan ports are.
 set flops [lsort -integer -index 2 $flops]
-
-# The register clock's flops go as one block to the head of the chain whose
-# strips lie over them, so that one lockup latch serves the change of clock.
-# The clock tree stage stitches the chains again and keeps that latch.
-set register_flops [lsearch -all -inline -not -exact -index 1 $flops clk]
-set core_flops [lsearch -all -inline -exact -index 1 $flops clk]
-if {[llength $register_flops] > 0} {
-  set register_x [expr {[tcl::mathop::+ {*}[lmap flop $register_flops {lindex $flop 2}]]
-    / [llength $register_flops]}]
-  set west 0
-  foreach flop $core_flops {
-    incr west [expr {[lindex $flop 2] < $register_x}]
-  }
-  set register_chain [expr {min($scan_chains - 1, $west * $scan_chains / $flop_count)}]
-  set head [expr {$register_chain * $flop_count / $scan_chains}]
-  set flops [concat [lrange $core_flops 0 $head-1] $register_flops [lrange $core_flops $head end]]
-}
 set strip_count [expr {2 * $scan_chains}]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
