@@ -336,8 +336,8 @@ dict for {leaf flops} $leaf_flops {
   }
 }
 
-# The register clock's flops head the chain that the placement gave its
-# lockup latch, which is kept.
+# The register clock's flops head the first chain to which the placement
+# gave a lockup latch. That latch is kept, and the others are removed below.
 set register_chain $scan_chains
 foreach inst [$block getInsts] {
   if {[regexp {^scan_lockup_(\d+)$} [$inst getName] -> chain]} {
@@ -503,6 +503,7 @@ if {$new_latches} {
 foreach latch [$block getInsts] {
   if {[string match scan_lockup_* [$latch getName]] && [[$latch findITerm D] getNet] eq "NULL"} {
     set output [[$latch findITerm Q] getNet]
+    set old_nets [lsearch -all -inline -not -exact $old_nets $output]
     odb::dbInst_destroy $latch
     odb::dbNet_destroy $output
   }
