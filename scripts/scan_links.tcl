@@ -48,9 +48,42 @@ proc is_hold_buffer {inst} {
   return [expr {[regexp {^hold\d+$} [$inst getName]] && [is_repeater $inst]}]
 }
 
+# Whether every pin behind a buffer, through other repair buffers, is on the
+# scan path: a scan input, a lockup latch or scan output buffer input, or a
+# scan output port
+proc serves_scan_only {inst} {
+  global scan_out_port
+  set pending [list [[$inst getFirstOutput] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {![string match "${scan_out_port}*" [$bterm getName]]} {
+        return 0
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [$load getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(hold|rebuffer|load_slew)\d+$} $name] && [is_repeater $load]} {
+        lappend pending [[$load getFirstOutput] getNet]
+      } elseif {!($pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* $name])
+          || ($pin eq "A" && [string match scan_out_buffer_* $name]))} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # LINKS
 # Each scan pin is traced back through buffers to the cell that launches into
-# it. A hold buffer counts for the link when its output reaches nothing else.
+# it. A hold buffer on the way counts for the link when it serves the scan
+# path alone.
 set next [dict create]
 set link_hold [dict create]
 set capture_kinds {}
@@ -67,7 +100,6 @@ foreach inst [$block getInsts] {
   }
   set net [$pin getNet]
   set holds 0
-  set only_load 1
   set launch ""
   while {$net ne "NULL" && $launch eq ""} {
     if {[llength [$net getBTerms]] > 0} {
@@ -87,8 +119,7 @@ foreach inst [$block getInsts] {
       set launch [$driver getName]
       break
     }
-    set only_load [expr {$only_load && [llength [$net getITerms]] == 2}]
-    if {$only_load && [is_hold_buffer $driver]} {
+    if {[is_hold_buffer $driver] && [serves_scan_only $driver]} {
       incr holds
     }
     set net [[$driver getFirstInput] getNet]
@@ -98,6 +129,35 @@ foreach inst [$block getInsts] {
   }
   dict set next $launch $name
   dict set link_hold $name $holds
+}
+
+# Hold buffers between a scan output buffer and its port count for the
+# chain's last link.
+foreach bterm [$block getBTerms] {
+  if {![string match "${scan_out_port}*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set holds 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      break
+    }
+    if {[string match scan_out_buffer_* [$driver getName]]} {
+      dict incr link_hold [$driver getName] $holds
+      break
+    }
+    if {[is_hold_buffer $driver] && [serves_scan_only $driver]} {
+      incr holds
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
 }
 
 # CHAINS
