@@ -421,13 +421,15 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm SI]
   } elseif {[string match scan_lockup_* $name]} {
     set iterm [$inst findITerm D]
+    lappend old_nets [[[$inst findITerm CLK] getNet] getName]
+    [$inst findITerm CLK] disconnect
   } elseif {[string match scan_out_buffer_* $name]} {
     set iterm [$inst findITerm A]
   } else {
     continue
   }
   if {[$iterm getNet] ne "NULL"} {
-    lappend old_nets [$iterm getNet]
+    lappend old_nets [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
@@ -463,7 +465,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set new_latches 1
       }
       [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] disconnect
       [$latch findITerm CLK] connect $previous_leaf
       $latch setLocation {*}$previous_location
       $latch setPlacementStatus PLACED
@@ -503,18 +504,18 @@ if {$new_latches} {
 foreach latch [$block getInsts] {
   if {[string match scan_lockup_* [$latch getName]] && [[$latch findITerm D] getNet] eq "NULL"} {
     set output [[$latch findITerm Q] getNet]
-    set old_nets [lsearch -all -inline -not -exact $old_nets $output]
     odb::dbInst_destroy $latch
     odb::dbNet_destroy $output
   }
 }
 
-# Buffers that served only old links
+# Buffers that served only old links, and tree buffers that clocked only the
+# latches that were moved or removed
 set removed 0
 while {[llength $old_nets] > 0} {
-  set net [lindex $old_nets 0]
+  set net [$block findNet [lindex $old_nets 0]]
   set old_nets [lrange $old_nets 1 end]
-  if {[llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     continue
   }
   set loads 0
@@ -526,14 +527,13 @@ while {[llength $old_nets] > 0} {
       set driver [$iterm getInst]
     }
   }
-  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]
-      || [$net getSigType] eq "CLOCK"} {
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
     continue
   }
   set input [[$driver getFirstInput] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
-  lappend old_nets $input
+  lappend old_nets [$input getName]
   incr removed
 }
 
