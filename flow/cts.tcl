@@ -375,6 +375,55 @@ for {set strip 0} {$strip < $strip_count} {incr strip} {
 set order [concat [lrange $core_order 0 $head-1] [leaf_order $register_leaves -increasing] \
   [lrange $core_order $head end]]
 
+# A synchronizer's first stage takes its source's value at the last shift
+# edge, and the tester sets that value through the flop after the source on
+# the chain. A second stage there would tie the two, so it moves one place on.
+set second_stages {}
+set first_stage_sources {}
+foreach inst [$block getInsts] {
+  if {![string match $sync_first_stage [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+  if {$driver ne ""} {
+    lappend first_stage_sources [$driver getName]
+  }
+  set pending [list [[$inst getFirstOutput] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        lappend pending [[$load getFirstOutput] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend second_stages [$load getName]
+      }
+    }
+  }
+}
+for {set index 0} {$index < [llength $order] - 2} {incr index} {
+  if {[[lindex $order $index 0] getName] in $first_stage_sources
+      && [[lindex $order $index+1 0] getName] in $second_stages} {
+    set order [lreplace $order $index+1 $index+2 [lindex $order $index+2] [lindex $order $index+1]]
+  }
+}
+
 # Chains of equal length, within one flop
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
