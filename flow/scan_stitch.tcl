@@ -87,7 +87,7 @@ if {$scan_enable eq "NULL"} {
 }
 set lockup [$db findMaster $lockup_master]
 set buffer [$db findMaster $scan_out_buffer]
-set chain_file [open $build_dir/scan_chains.csv w]
+set chain_file [open $build_dir/scan_chains_placed.csv w]
 puts $chain_file "chain,position,instance,clock"
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
