@@ -65,6 +65,9 @@ proc family {name master stage setup_first} {
       if {$stage eq "detail" && [regexp {^(input|output)\d+$} $name] && [is_buffer $master]} {
         return port
       }
+      if {$stage eq "detail" && [regexp {^scan_enable_(leaf|branch)\d*$} $name] && [is_buffer $master]} {
+        return scan_enable_tree
+      }
       if {$stage eq "cts" && [regexp {^(clkbuf|clkload)_} $name]} { return clock_tree }
       if {$stage eq "cts" && [string match macro_clock* $name]} { return memory_clock }
       if {$stage eq "cts" && [string match register_clock_delay* $name]} { return register_clock_delay }
@@ -256,8 +259,9 @@ set class_rule {
   lockup               "scan_lockup_* latches added by the stitching"
   scan_output          "scan_out_buffer_* buffers added by the stitching"
   port                 "input*/output* buffers added by buffer_ports at detailed placement"
+  scan_enable_tree     "scan_enable_leaf* and scan_enable_branch* buffers of the planned scan_en tree"
   design_repair        "rebuffer* of global placement, and load_slew* numbered below the stage's first rebuffer* or remap* cell"
-  tie_copy             "tie cells added after the floorplan, one for each group of tied pins, named after a load"
+  tie_copy             "tie cells added after the floorplan, each shared by the tied pins of one memory or neighbourhood"
   setup_repair         "rebuffer* after global placement, and load_slew* numbered above the stage's first rebuffer* or remap* cell"
   setup_logic          "remap* cells: logic cones that setup repair rebuilt"
   hold_functional      "hold* buffers whose loads, through other repair buffers, include no scan path pin"
@@ -273,6 +277,7 @@ set class_rule {
 set account [dict create]
 set roots [dict create]
 set root_kinds [dict create]
+set design_roots [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set kind $first_family($name)
@@ -294,6 +299,9 @@ foreach inst [$block getInsts] {
     set net [root_net $inst]
     dict incr roots $net
     dict incr root_kinds "$net $kind"
+    if {$kind eq "design_repair"} {
+      dict incr design_roots [list $first_stage($name) $net]
+    }
   }
 }
 
@@ -519,4 +527,31 @@ puts ""
 puts "signals with the most repair buffers, over all their bits"
 foreach {signal count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $signals] 0 19] {
   puts [format "  %4d  %s, %d nets (%s)" $count $signal [dict get $signal_nets $signal] [kind_counts $signal_kinds $signal]]
+}
+
+# DESIGN REPAIR BY STAGE AND SIGNAL
+# Design repair buffers that stay in the final database, by the stage that
+# added them and the signal at the head of their chain
+set design_signals [dict create]
+dict for {key count} $design_roots {
+  lassign $key stage net
+  dict incr design_signals [list $stage [lindex [signal_source $net] 0]] $count
+}
+puts ""
+puts "design repair buffers in the final database, by stage and signal"
+foreach stage $stage_names {
+  set rows {}
+  dict for {key count} $design_signals {
+    if {[lindex $key 0] eq $stage} {
+      lappend rows [lindex $key 1] $count
+    }
+  }
+  if {[llength $rows] == 0} {
+    continue
+  }
+  set total [tcl::mathop::+ {*}[dict values $rows]]
+  puts [format "  %-10s %5d buffers" $stage $total]
+  foreach {signal count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $rows] 0 19] {
+    puts [format "    %5d  %s" $count $signal]
+  }
 }
