@@ -69,6 +69,75 @@ buffer_ports
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design -case_ports
+
+# TIE CELLS
+# Pins of one memory, or logic pins near one another, share a tie cell again.
+# Each shared net is dont_touch, because the repair of later stages would
+# otherwise give every pin its own tie once more.
+set tie_loads [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set owner [expr {[[$load getMaster] isBlock] ? [$load getName] : ""}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict lappend tie_loads "$master $owner" [list $x $y $iterm $inst]
+  }
+}
+set tie_reach [expr {round($tie_max_distance * $dbu)}]
+set ties_before 0
+set ties_after 0
+dict for {key loads} $tie_loads {
+  set pending [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  incr ties_before [llength [lsort -unique [lmap load $loads {lindex $load 3}]]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] seed_x seed_y
+    set near {}
+    set rest {}
+    foreach load $pending {
+      lassign $load x y
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {[llength $near] < $tie_max_fanout && $distance <= $tie_reach} {
+        lappend near $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set pending $rest
+    # The tie of the middle pin stays and takes the others
+    set keep [lindex $near [expr {[llength $near] / 2}] 3]
+    set keep_net [[$keep getFirstOutput] getNet]
+    foreach load $near {
+      lassign $load x y iterm tie
+      if {$tie eq $keep} {
+        continue
+      }
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $keep_net
+      if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $keep_net setDoNotTouch 1
+    incr ties_after
+  }
+}
+puts "tie cells: $ties_before before sharing, $ties_after after"
+
 join_groups
 detailed_placement
 improve_placement

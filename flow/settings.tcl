@@ -100,6 +100,12 @@ set cell_padding 0                    ;# sites
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Repair gives every tied pin a tie cell of its own. A tie cell may hold up to
+# 16 pins within 5 um of the first, so that its net stays a short wire among
+# its pins, and each memory's write mask takes four.
+set tie_max_fanout 16
+set tie_max_distance 5.0
+
 # SCAN
 set scan_chains 16
 set scan_pairs {
