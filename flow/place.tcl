@@ -66,6 +66,55 @@ proc join_groups {} {
 # load see one cell.
 buffer_ports
 
+# SCAN ENABLE TREE
+# The scan flops' enable pins are split by place into compact groups, each
+# driven by one strong buffer at its centre, and the buffers of one level are
+# grouped the same way for the next. The clock gates' test enables stay on the
+# port buffer's net, with any buffers that global placement gave them: their
+# paths end ahead of the clock tree to come, and a planned tree's depth would
+# fail them.
+proc split_loads {loads parts} {
+  if {$parts <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $loads] * $first_parts / $parts}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+proc buffer_level {net_name fanout name master_pattern name_pattern} {
+  global scan_enable_buffer_cell dbu
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match $master_pattern [[$inst getMaster] getName]] &&
+        [string match $name_pattern [$inst getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $pin]
+    }
+  }
+  set parts [expr {([llength $loads] + $fanout - 1) / $fanout}]
+  foreach group [split_loads $loads $parts] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / $dbu}]
+    insert_buffer -buffer_cell $scan_enable_buffer_cell -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name $name -net_name $name
+  }
+  puts "scan_en $name level: [llength $loads] loads on $parts buffers"
+}
+
+set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set scan_enable_net [[[$port_buffer getFirstOutput] getNet] getName]
+buffer_level $scan_enable_net $scan_enable_leaf_fanout scan_enable_leaf SDF* *
+buffer_level $scan_enable_net $scan_enable_branch_fanout scan_enable_branch * scan_enable_leaf*
+
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design -case_ports

@@ -106,6 +106,13 @@ set tap_distance 25
 set tie_max_fanout 16
 set tie_max_distance 5.0
 
+# A scan enable leaf buffer drives up to 96 pins, about 100 fF with its wire,
+# which a BUFx16f switches in under half the library's 320 ps slew limit at
+# the slow corner. A branch buffer drives up to 12 leaves.
+set scan_enable_buffer_cell BUFx16f_ASAP7_75t_R
+set scan_enable_leaf_fanout 96
+set scan_enable_branch_fanout 12
+
 # SCAN
 set scan_chains 16
 set scan_pairs {
