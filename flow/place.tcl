@@ -66,9 +66,127 @@ proc join_groups {} {
 # load see one cell.
 buffer_ports
 
+# SCAN ENABLE TREE
+# The scan flops' enable pins are split by place into compact groups, each
+# driven by one strong buffer at its centre, and the buffers of one level are
+# grouped the same way for the next. The clock gates' test enables stay on the
+# port buffer's net, with any buffers that global placement gave them: their
+# paths end ahead of the clock tree to come, and a planned tree's depth would
+# fail them.
+proc split_loads {loads parts} {
+  if {$parts <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {[llength $loads] * $first_parts / $parts}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+    [split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+proc buffer_level {net_name fanout name master_pattern name_pattern} {
+  global scan_enable_buffer_cell dbu
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match $master_pattern [[$inst getMaster] getName]] &&
+        [string match $name_pattern [$inst getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $pin]
+    }
+  }
+  set parts [expr {([llength $loads] + $fanout - 1) / $fanout}]
+  foreach group [split_loads $loads $parts] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / $dbu}]
+    insert_buffer -buffer_cell $scan_enable_buffer_cell -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name $name -net_name $name
+  }
+  puts "scan_en $name level: [llength $loads] loads on $parts buffers"
+}
+
+set port_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set scan_enable_net [[[$port_buffer getFirstOutput] getNet] getName]
+buffer_level $scan_enable_net $scan_enable_leaf_fanout scan_enable_leaf SDF* *
+buffer_level $scan_enable_net $scan_enable_branch_fanout scan_enable_branch * scan_enable_leaf*
+
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design -case_ports
+
+# TIE CELLS
+# Pins of one memory, or logic pins near one another, share a tie cell again.
+# Each shared net is dont_touch, because the repair of later stages would
+# otherwise give every pin its own tie once more.
+set tie_loads [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set owner [expr {[[$load getMaster] isBlock] ? [$load getName] : ""}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict lappend tie_loads "$master $owner" [list $x $y $iterm $inst]
+  }
+}
+set tie_reach [expr {round($tie_max_distance * $dbu)}]
+set ties_before 0
+set ties_after 0
+dict for {key loads} $tie_loads {
+  set pending [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  incr ties_before [llength [lsort -unique [lmap load $loads {lindex $load 3}]]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] seed_x seed_y
+    set near {}
+    set rest {}
+    foreach load $pending {
+      lassign $load x y
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {[llength $near] < $tie_max_fanout && $distance <= $tie_reach} {
+        lappend near $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set pending $rest
+    # The tie of the middle pin stays and takes the others
+    set keep [lindex $near [expr {[llength $near] / 2}] 3]
+    set keep_net [[$keep getFirstOutput] getNet]
+    foreach load $near {
+      lassign $load x y iterm tie
+      if {$tie eq $keep} {
+        continue
+      }
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $keep_net
+      if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $keep_net setDoNotTouch 1
+    incr ties_after
+  }
+}
+puts "tie cells: $ties_before before sharing, $ties_after after"
+
 join_groups
 detailed_placement
 improve_placement

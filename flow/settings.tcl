@@ -105,6 +105,19 @@ set cell_padding 0                    ;# sites
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Repair gives every tied pin a tie cell of its own. A tie cell may hold up to
+# 16 pins within 5 um of the first, so that its net stays a short wire among
+# its pins, and each memory's write mask takes four.
+set tie_max_fanout 16
+set tie_max_distance 5.0
+
+# A scan enable leaf buffer drives up to 96 pins, about 100 fF with its wire,
+# which a BUFx16f switches in under half the library's 320 ps slew limit at
+# the slow corner. A branch buffer drives up to 12 leaves.
+set scan_enable_buffer_cell BUFx16f_ASAP7_75t_R
+set scan_enable_leaf_fanout 96
+set scan_enable_branch_fanout 12
+
 # SCAN
 set scan_chains 16
 set scan_pairs {
