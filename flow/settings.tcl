@@ -30,8 +30,8 @@ set utilization_tolerance 2.0
 # the least filled region, takes up the difference.
 set west_strip_right 10.0
 set south_strip_top 55.0
-set north_band_depth 60.7              ;# waiter store pair and its control
-set link_region_width 42.8             ;# two link memories, their channel and the output strip
+set north_band_depth 60.73             ;# waiter store pair and its control
+set link_region_width 42.784           ;# two link memories, their channel and the output strip
 set link_region_left [expr {$die_width - $link_region_width}]
 set table_region [list $west_strip_right $south_strip_top $link_region_left \
   [expr {$die_height - $north_band_depth}]]
