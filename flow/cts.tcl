@@ -417,10 +417,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-for {set index 0} {$index < [llength $order] - 2} {incr index} {
+for {set index 0} {$index < [llength $order] - 1} {incr index} {
   if {[[lindex $order $index 0] getName] in $first_stage_sources
       && [[lindex $order $index+1 0] getName] in $second_stages} {
-    set order [lreplace $order $index+1 $index+2 [lindex $order $index+2] [lindex $order $index+1]]
+    if {$index + 2 < [llength $order]} {
+      set order [lreplace $order $index+1 $index+2 [lindex $order $index+2] [lindex $order $index+1]]
+    } else {
+      set order [lreplace $order $index $index+1 [lindex $order $index+1] [lindex $order $index]]
+    }
   }
 }
 
