@@ -36,7 +36,7 @@ model = ["tb/models/fakeram_256x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the 16 chains stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan, and the 16 chains stitched by location after placement and again along the clock tree"
 
 # CORNERS
 # Every corner is extracted with the reduced stack's rules, derived into the
