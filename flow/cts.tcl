@@ -543,10 +543,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr position
   }
 
+  # Repair at placement may have taken the chain's own output buffer out, and
+  # the port's buffer then takes the chain's end.
   set out_buffer [$block findInst "scan_out_buffer_$chain"]
-  [$out_buffer findITerm A] connect $previous
-  $out_buffer setLocation {*}$previous_location
-  $out_buffer setPlacementStatus PLACED
+  if {$out_buffer ne "NULL"} {
+    [$out_buffer findITerm A] connect $previous
+    $out_buffer setLocation {*}$previous_location
+    $out_buffer setPlacementStatus PLACED
+  } else {
+    set port_net [[$block findBTerm "${scan_out_port}\[$chain\]"] getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer eq ""} {
+      error "no driver of ${scan_out_port}\[$chain\]"
+    }
+    [$port_buffer getFirstInput] connect $previous
+  }
 }
 close $chain_file
 if {$new_latches} {
