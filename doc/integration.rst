@@ -192,8 +192,8 @@ Clocks and resets
      - the ``cfg_clk`` side of the register port only
 
 In shift mode (``scan_en`` high) both clock ports must be driven from one shift clock,
-because scan chains pass between the two clock trees through lockup latches and the
-shift constraints time the two clocks together.
+because one scan chain passes between the two clock trees through a lockup latch and
+the shift constraints time the two clocks together.
 
 Each reset is registered at its port and acts two cycles of its clock after it is
 first sampled low. It must be held low for at least four cycles of its own clock. The
@@ -404,6 +404,9 @@ netlist's ports, the pin order, the reserved tracks and the supply straps.
    * - ``feed_points.csv``
      - the feed points of both supply nets (net, layer, x, y in um), as the table
        under Supply gives them
+   * - ``scan_chains.csv``
+     - the scan chains of the final netlist (chain, position from ``scan_in``, instance,
+       clock port), as the clock tree stage stitched them
    * - ``abstract.log``, ``timing_SS.log``, ``timing_TT.log``, ``timing_FF.log``
      - logs of the abstract and the timing views
 

@@ -167,7 +167,7 @@ VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_DIR)/sdc/$(TOP)
 VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
 	$(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.spef) \
 	$(SDC_FILES:constraints/%=$(VIEW_DIR)/constraints/%) $(VIEW_SDC) $(VIEW_DIR)/pin_order.csv \
-	$(VIEW_DIR)/feed_points.csv
+	$(VIEW_DIR)/feed_points.csv $(VIEW_DIR)/scan_chains.csv
 
 # The six constraint files take a few minutes each, one session apiece, so
 # they are written three at a time.
@@ -200,6 +200,10 @@ $(VIEW_DIR)/pin_order.csv: flow/pin_order.csv
 $(VIEW_DIR)/feed_points.csv: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/feed_points.csv $@
+
+$(VIEW_DIR)/scan_chains.csv: $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/scan_chains.csv $@
 
 $(VIEW_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
