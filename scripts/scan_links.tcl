@@ -146,7 +146,13 @@ foreach bterm [$block getBTerms] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![is_repeater $driver]} {
+    if {$driver eq ""} {
+      break
+    }
+    if {![is_repeater $driver]} {
+      # Repair took the chain's output buffer out, so the port ends the chain
+      dict set next [$driver getName] port:[$bterm getName]
+      dict set link_hold port:[$bterm getName] $holds
       break
     }
     if {[string match scan_out_buffer_* [$driver getName]]} {
@@ -164,7 +170,7 @@ foreach bterm [$block getBTerms] {
 proc kind_of {name} {
   global block
   set inst [$block findInst $name]
-  if {[string match scan_out_buffer_* $name]} {
+  if {[string match scan_out_buffer_* $name] || [string match port:* $name]} {
     return end
   }
   if {[$inst findITerm SI] ne "NULL"} {
