@@ -6,7 +6,12 @@ and the plan. They worked concrete cases through it and reported the faults they
 could show, each with its failing case. Rows R1 to R15 are their findings, and rows
 M1 to M4 are faults that the protocol models found later in the same plan. Rows S1
 to S6 come from a second reading of the plan against the requirements, after the RTL
-freeze, and row S7 from a reading of the signed-off design. Each was run on the design as it then stood. Runs are
+freeze, and row S7 from a reading of the signed-off design. Rows V1 to V12 come from a
+reading of the release 1.1 changes against the requirements and the plan, by a reviewer
+with no part in them, before the changed layout was run through the clock tree. The
+changes read were the regions that follow the die, the chains stitched again along the
+clock tree, shared tie cells, the planned ``scan_en`` tree, and a ``scan_en`` budget of
+2000 ps in the functional constraints that was withdrawn after the reading. Each was run on the design as it then stood. Runs are
 the testbench's, named as the bench selects them, and model cases are in
 ``tests/cases``.
 
@@ -248,6 +253,99 @@ the testbench's, named as the bench selects them, and model cases are in
        low until software has written the limits and set it. Every run enables intake
        after each reset.
      - ``core_reset``
+
+   * - V1
+     - The layout times the functional mode with ``scan_en`` free. A 2000 ps budget on
+       it cannot be met in the 1250 ps period, so at placement 13,542 scan enable and
+       memory enable ends failed (worst -1316 ps), repair gave up on the rest, and with
+       ``scan_en`` held at 0 the placement missed by 299.6 ps.
+     - high
+     - The 2000 ps budget was withdrawn before any layout was kept. ``scan_en`` keeps its
+       500 ps budget, and the placement of run ``route_recovery`` has +63.6 ps of setup
+       slack with ``scan_en`` free.
+     - ``make place``, sign-off ``slack``
+   * - V2
+     - With V1, every later stage and the ECO's pass test would see only the
+       ``scan_en`` paths, and a functional regression would be hidden.
+     - medium
+     - Withdrawn with V1.
+     - route and ECO logs of ``route_recovery``
+   * - V3
+     - With V1, the hand-off constraints would give ``scan_en`` 2000 ps while the
+       integration notes give 500 ps.
+     - medium
+     - Withdrawn with V1, so both say 500 ps.
+     - ``make views``
+   * - V4
+     - The placed area with V1 was 48.02% of the core, so the outline rule picked 79
+       columns, a die larger than release 1.0.1's and than the outline goal allows.
+       The hold buffers that the new chains save come after placement, where the
+       outline does not see them.
+     - medium
+     - The die shrinks only when the computed outline is at least one step smaller.
+       Without V1 the placement of ``route_recovery`` fills 47.8% of the core, and
+       ``make outline`` gives 78 columns and 799 rows, the release 1.0.1 die, which is
+       kept.
+     - ``make outline``, ``make check-floorplan``, sign-off goals
+   * - V5
+     - CI stops at placement, so its floorplan check holds the placed chains (seven
+       lockup latches), not the ones that ship. The check reads the newest of the
+       placed, tree and final layouts by date.
+     - medium
+     - ``make signoff`` runs the floorplan check after the final layout is written, so
+       it holds the shipped chains. The placed chains in CI are the input of the tree
+       stage's stitch. No change was made to the choice by date.
+     - ``make check-floorplan`` in ``make signoff``
+   * - V6
+     - The new chains, the ``scan_en`` tree and the shared ties had not run through the
+       clock tree together.
+     - medium
+     - Run ``route_recovery`` took them to the final layout, where a chain's output
+       buffer that repair at placement had removed stopped the tree stage. The port's
+       buffer now takes that chain's end.
+     - ``make scan-shift``, ``make mode-change``, ``make scan-links``,
+       ``make check-floorplan``, ``make cell-account``
+   * - V7
+     - A synchronizer's source second to last in the order, with its second stage
+       last, is not moved apart, and nothing checks the rule after stitching.
+     - low
+     - The rule now covers the last position. No check of the order was added, and a
+       source reached through logic other than buffers and inverters is not found.
+     - ``make mode-change``
+   * - V8
+     - Which chain carries the 85 ``cfg_clk`` flops and the lockup latch follows the
+       placement, and the hand-off had no chain list.
+     - low
+     - The hand-off views carry the final chain list.
+     - ``make views``, ``make scan-shift``
+   * - V9
+     - The lockup latch sits on a register clock leaf ahead of the clock gate of the
+       flop that launches into it. It closes before the launch, so hold gains margin
+       and setup has half of the 10 ns cycle.
+     - note
+     - None needed.
+     - ``make scan-links``, sign-off ``slack``
+   * - V10
+     - Shared tie nets are kept from repair by dont_touch, so an ECO that must drive a
+       memory's mask bit has to clear it first.
+     - note
+     - None needed. The flow's ECO touches no tie net.
+     - sign-off ``electrical``, ``make cell-account``
+   * - V11
+     - A smaller die (76 columns) would hold the regions, link bands, memories, pins
+       and M7 tracks, but the integration notes give the die, the track range, the
+       straps and the feed points as fixed tables.
+     - note
+     - The die is unchanged in release 1.1. Those tables must be regenerated with any
+       change of die.
+     - ``make check-floorplan``, ``make check-abstract``, ``make check-gds``
+   * - V12
+     - The plan, the cell account and the integration notes describe the chains as
+       stitched before the tree, with several lockup latches and a tie cell for every
+       tied pin.
+     - low
+     - The documents were updated with the figures of ``route_recovery``.
+     - ``make cell-account``
 
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change
