@@ -1,0 +1,121 @@
+Area recovery for release 1.1
+=============================
+
+Release 1.0.1 placed 63,876 logic cells against the requirements' plan of about
+47,000, and its cell account named four classes larger than their cause needed: hold
+buffers on scan links, repair buffers kept from global placement, one tie cell a tied
+pin, and inverters on QN. Run ``route_recovery`` is the layout of the release 1.1 flow
+from the unchanged synthesized netlist, on the unchanged die. It places 62,113 logic
+cells, 1,763 fewer.
+
+Changes
+-------
+
+- The clock tree stage stitches the chains again once the tree is built. Flops are
+  grouped by their leaf buffer and, below it, by clock gate. The leaves of the core
+  clock are cut into 32 strips of equal flop count by x, and each chain runs north
+  through one strip and south through the next, so 16 chains of 756 flops result. The
+  85 flops of ``cfg_clk`` lead chain 3 behind one lockup latch. A synchronizer's second
+  stage never follows its first stage's source on a chain, because the tester sets what
+  the first stage takes through the flop after the source.
+- Tied pins share a tie cell, at most 16 pins within 5 um, and the shared nets are kept
+  from later repair.
+- ``scan_en`` gets a planned tree at placement: leaves of at most 96 scan enable pins by
+  location on BUFx16f, and branches of at most 12 leaves. The clock gates' test enables
+  stay on the port buffer's net, since in the deeper tree they missed setup by 61 ps.
+- Where repair at placement removed a chain's output buffer, the port's own buffer
+  takes the chain's end.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route_intake`` (1.0.1)
+     - ``route_recovery``
+   * - Logic cells as placed
+     - 63,876
+     - 62,113
+   * - Scan links across leaves, of all scan links
+     - 5,508 of 12,119
+     - 521 of 12,113
+   * - Hold buffers on scan links
+     - 2,093
+     - 398
+   * - Hold buffers, all
+     - 2,853
+     - 1,454
+   * - Lockup latches
+     - 7
+     - 1
+   * - Tie cells
+     - 514
+     - 34
+   * - Design repair buffers
+     - 5,247
+     - 3,349
+   * - Setup repair buffers and logic
+     - 1,816
+     - 3,455
+   * - Design area after routing (um2)
+     - 14,067
+     - 13,916
+   * - Worst setup, func SS, flow's final report (ps)
+     - +53
+     - +63.6
+   * - Worst hold, func and shift FF, flow's final report (ps)
+     - +5.5
+     - +9.6 and +9.6
+
+The worst hold path at FF is now the same functional path in both modes,
+``u_reg.released_q[1]`` to ``u_reg.g_counter[4].u_counter.count[2]``. In 1.0.1 it was a
+scan link between flops on different leaves. The worst scan link at FF is
+``scan_in[2]`` into ``u_ct.g_entry[17].u_entry.address[3]`` (+177 ps at SS). ``make
+scan-links`` gives the link counts and ``make cell-account`` the rest.
+
+.. code-block:: text
+
+   scan links of build/pnr/final.odb
+   chains: 16 of 756 to 756 flops, 1 lockup latches
+   link                                     links hold buffers
+   flop to flop on one clock gate net       10487            0
+   flop to flop on one leaf, other gate      1071            1
+   flop to flop across leaves                 521          354
+   into or out of a lockup latch               2            0
+   from scan_in or to scan_out                32           43
+   all scan links                           12113          398
+
+What did not help
+-----------------
+
+- Setup repair grew from 1,816 to 3,455 cells. With one end 3.9 ps short at detailed
+  placement, setup repair sized the whole design (2,511 buffers in, 1,737 out, 33,555
+  cells resized), where in 1.0.1 the same step resized 14 cells. Limiting setup repair
+  to the cells of failing paths at detailed placement, the tree and global routing
+  (run ``recovery_few_cells``) left the tree stage 153 ps short on clock gate enables
+  with 357 failing ends, so it was stopped there. At detailed placement alone, the tree
+  stage made the whole-design pass instead and the final count was the same.
+- Removing the repair buffers of global placement before detailed placement, by
+  keeping none of them or by an explicit list, left 300 to 570 more cells after the
+  later repair, and hold at FF fell to +3.1 ps in one of the runs.
+- A 2000 ps budget on ``scan_en`` in the flow's functional constraints, to drop its 283
+  setup buffers, could not be met by its path to the memories' enables in the 1250 ps
+  period: placement ended at -1275 ps. It was withdrawn before any layout was kept.
+- Storing registers' complements is in its own record, "Register polarity and the
+  inverters on QN".
+
+Runs of the same flow with small placement changes spread over about 400 cells. The
+whole-design sizing pass in setup repair, about 1,000 buffers, comes or goes with them.
+
+Checks on ``route_recovery``
+----------------------------
+
+Passed: the floorplan check (utilization 47.8%, chains read from the final DEF), the
+GDS layer check, the SLVT share (0%), the scan-shift run on the final netlist through
+all 16 chains, and the mode-change run. The clock skew report gives a range of 105.1 ps
+over the ``clk`` registers at SS (76.3 ps in 1.0.1) and 56.3 ps over the port registers
+(64.0 ps in 1.0.1). The latest register clock arrives 30 ps later than in 1.0.1, which
+was not traced. The whole sign-off run on this layout is in the record of
+release 1.1.
