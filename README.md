@@ -24,6 +24,14 @@ whole run `signoff_seventh` on the same layout ([record](runs/signoff_seventh.rs
 which wrote `runs/signoff.csv` and which the release run reproduced. The open items
 below stand beside the pass.
 
+**Release 1.1, in progress.** Release 1.1 recovers area at unchanged function: the
+chains are stitched again along the clock tree, tied pins share tie cells, and
+`scan_en` has a planned buffer tree. The layout of commit `f79b3f3` (run
+`route_recovery`, [record](runs/area_recovery.rst)) places 62,113 logic cells against
+63,876, with 398 hold buffers on scan links against 2,093, on the same die, and the
+flow's final report gives +63.6 ps of setup at SS and +9.6 ps of hold at FF in both
+modes. It is not signed off yet: the figures below are release 1.0.1's.
+
 ## Targets and results
 
 Figures come from the whole sign-off run `signoff_seventh` on commit `2bbba8b` (layout
@@ -72,16 +80,18 @@ rules check with its failing case.
 - `signoff/pending` lists one item: the locked limit `cells = 94000`, which is twice
   the requirements' planned size of about 47,000, so the sign-off's size bar is twice
   too loose. The counts stand against 47,000 here instead.
-- The block has 53,263 cells at synthesis and 63,876 logic cells as placed, against
-  about 47,000 planned (36% over as placed). `doc/plan.rst` accounts for every placed
-  cell by class and stage and corrects the planned size to about 64,000 as placed.
-  Three classes are larger than their cause needs: about 2,100 hold buffers on scan
-  links between different clock-tree leaves, because the chains are stitched by
-  location before the tree is built; about 900 of the 4,534 design repair buffers kept
-  from global placement, which a later repair did not need; and 514 tie cells, one a
-  tied pin, where one a memory would serve. No recovery has been tried.
-- Hold slack is thin: +5.5 ps at FF on the worst path (a scan link), with 8 ps of
-  uncertainty already in the constraints. The flow now extracts with sign-off's
+- The block has 53,263 cells at synthesis and 63,876 logic cells as placed in release
+  1.0.1, against about 47,000 planned (36% over as placed). `doc/plan.rst` accounts
+  for every placed cell by class and stage. The release 1.1 flow places 62,113 (32%
+  over, run `route_recovery`): hold buffers on scan links, tie cells and late design
+  repair were recovered, but setup repair grew from 1,816 to 3,455 cells, because one
+  end 3.9 ps short at placement makes setup repair size the whole design. The
+  inverters on QN (4,631) were not recovered: storing a register's complement saved
+  no area and fails sign-off's check of the netlist against the RTL ([record](runs/register_polarity.rst)).
+  The die stays, because the recovered cells come after placement.
+- Hold slack is thin in release 1.0.1: +5.5 ps at FF on the worst path (a scan link),
+  with 8 ps of uncertainty already in the constraints. The release 1.1 flow gives +9.6
+  ps on a functional path in the flow's final report. The flow now extracts with sign-off's
   command and rules, so its final hold figures lie within 0.1 ps of sign-off's, and its
   ECO stage repairs hold and setup to 1 ps ([record](runs/flow_extraction.rst)).
 - The kit has one set of extraction rules, so the slow and fast corners differ in
