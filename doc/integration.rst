@@ -331,6 +331,10 @@ loaded with 5 fF.
 chain may start or end in either clock domain, so the functional mode times the scan
 ports against both clocks.
 
+Each of the 16 chains holds 756 scan flops. Since release 1.1 the flops of
+``cfg_clk`` lead one chain, followed by its only lockup latch, and which chain that is
+follows the layout. ``scan_chains.csv`` in the hand-off views gives every chain's order.
+
 Timing views
 ------------
 
