@@ -27,10 +27,16 @@ BACKEND_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)" RCX_RULES=$(RCX_RULES) \
 
 PNR_EXTRACT := flow/extract_stage.tcl flow/extract.tcl $(RCX_RULES)
 
-$(PNR_DIR)/8_cts.digest: $(PNR_DIR)/7_detail.digest pnr-force
+$(PNR_DIR)/8_tree.digest: $(PNR_DIR)/7_detail.digest pnr-force
+	$(call pnr_digest,$< flow/tree.tcl $(PNR_COMMON))
+
+$(PNR_DIR)/8_tree.odb: $(PNR_DIR)/8_tree.digest | $(PNR_DIR)/7_detail.odb
+	$(call pnr_stage,tree.tcl,$(BACKEND_ENV))
+
+$(PNR_DIR)/8_cts.digest: $(PNR_DIR)/8_tree.digest pnr-force
 	$(call pnr_digest,$< flow/cts.tcl $(PNR_COMMON))
 
-$(PNR_DIR)/8_cts.odb: $(PNR_DIR)/8_cts.digest | $(PNR_DIR)/7_detail.odb
+$(PNR_DIR)/8_cts.odb: $(PNR_DIR)/8_cts.digest | $(PNR_DIR)/8_tree.odb
 	$(call pnr_stage,cts.tcl,$(BACKEND_ENV))
 
 $(PNR_DIR)/9_route.digest: $(PNR_DIR)/8_cts.digest pnr-force

@@ -13,7 +13,8 @@ set stages {
   5_global    global      "timing-driven global placement with design repair"
   6_stitch    stitch      "lockup latches, scan output buffers"
   7_detail    detail      "buffer_ports, repair_design, repair_timing -setup"
-  8_cts       cts         "clock_tree_synthesis, memory clock buffers, register clock delay, repair_design, repair_timing -setup, repair_timing -hold"
+  8_tree      tree        "clock_tree_synthesis, memory clock buffers, register clock delay, chains stitched again"
+  8_cts       cts         "repair_design, repair_timing -setup, repair_timing -hold"
   9_route     route       "repair_design, repair_timing -setup and -hold on global routes, filler_placement"
   10_eco      eco         "repair_design, repair_timing -setup and -hold if the routed design fails"
   final       final       "copy of the ECO database"
@@ -61,6 +62,12 @@ proc family {name master stage setup_first} {
       if {[string match scan_lockup_* $name] && [string match DLL* $master]} { return lockup }
       if {[string match scan_out_buffer_* $name] && [is_buffer $master]} { return scan_output }
     }
+    tree {
+      if {[regexp {^(clkbuf|clkload)_} $name]} { return clock_tree }
+      if {[string match macro_clock* $name]} { return memory_clock }
+      if {[string match register_clock_delay* $name]} { return register_clock_delay }
+      if {[string match scan_lockup_* $name] && [string match DLL* $master]} { return lockup }
+    }
     detail - cts - route - eco {
       if {$stage eq "detail" && [regexp {^(input|output)\d+$} $name] && [is_buffer $master]} {
         return port
@@ -68,9 +75,6 @@ proc family {name master stage setup_first} {
       if {$stage eq "detail" && [regexp {^scan_enable_(leaf|branch)\d*$} $name] && [is_buffer $master]} {
         return scan_enable_tree
       }
-      if {$stage eq "cts" && [regexp {^(clkbuf|clkload)_} $name]} { return clock_tree }
-      if {$stage eq "cts" && [string match macro_clock* $name]} { return memory_clock }
-      if {$stage eq "cts" && [string match register_clock_delay* $name]} { return register_clock_delay }
       if {[string match load_slew* $name] && [is_buffer $master]} {
         return [expr {$number < $setup_first ? "design_repair" : "setup_repair"}]
       }
