@@ -2,9 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 # SCENES
-# As in the tree stage. Repair starts from the saved tree in a session of its
-# own: run in the session that stitched the chains again, its buffer removal
-# broke the function of the netlist (run record "Area recovery for release 1.1").
+# As in the tree stage. Repair starts from the saved tree, so that it can be
+# run again without building the tree and the chains anew.
 foreach liberty [concat $liberty_files $::env(FAST_LIB_FILES)] {
   read_liberty $liberty
 }

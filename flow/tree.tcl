@@ -476,8 +476,6 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm D]
     lappend old_nets [[[$inst findITerm CLK] getNet] getName]
     [$inst findITerm CLK] disconnect
-  } elseif {[string match scan_out_buffer_* $name]} {
-    set iterm [$inst findITerm A]
   } else {
     continue
   }
@@ -492,7 +490,7 @@ set lockup [[ord::get_db] findMaster $lockup_master]
 set chain_file [open $build_dir/scan_chains.csv w]
 puts $chain_file "chain,position,instance,clock"
 set lockups {}
-set new_latches 0
+set new_cells 0
 set leaf_links 0
 set gate_links 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -515,7 +513,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {$latch eq "NULL"} {
         set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
         [$latch findITerm Q] connect [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-        set new_latches 1
+        set new_cells 1
       }
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_leaf
@@ -543,29 +541,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr position
   }
 
-  # Repair at placement may have taken the chain's own output buffer out, and
-  # the port's buffer then takes the chain's end.
-  set out_buffer [$block findInst "scan_out_buffer_$chain"]
-  if {$out_buffer ne "NULL"} {
-    [$out_buffer findITerm A] connect $previous
-    $out_buffer setLocation {*}$previous_location
-    $out_buffer setPlacementStatus PLACED
+  # Repair at placement may have moved functional loads of the old last flop
+  # onto the chain's output buffer, or taken that buffer out. The port's own
+  # driver therefore takes the chain's end, and the old output buffer stays
+  # on its flop while anything reads it.
+  set port_net [[$block findBTerm "${scan_out_port}\[$chain\]"] getNet]
+  set port_driver ""
+  set port_loads 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr port_loads
+    }
+  }
+  if {$port_driver eq ""} {
+    error "no driver of ${scan_out_port}\[$chain\]"
+  }
+  if {$port_loads == 0} {
+    set old_input [[$port_driver getFirstInput] getNet]
+    [$port_driver getFirstInput] connect $previous
+    if {$old_input ne "NULL"} {
+      lappend old_nets [$old_input getName]
+    }
   } else {
-    set port_net [[$block findBTerm "${scan_out_port}\[$chain\]"] getNet]
-    set port_buffer ""
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set port_buffer [$iterm getInst]
-      }
-    }
-    if {$port_buffer eq ""} {
-      error "no driver of ${scan_out_port}\[$chain\]"
-    }
-    [$port_buffer getFirstInput] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$block findBTerm "${scan_out_port}\[$chain\]"] connect $out_net
+    set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_port_buffer_$chain"]
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm Y] connect $out_net
+    $out_buffer setLocation {*}[$port_driver getLocation]
+    $out_buffer setPlacementStatus PLACED
+    set new_cells 1
   }
 }
 close $chain_file
-if {$new_latches} {
+if {$new_cells} {
   global_connect
 }
 

@@ -67,6 +67,7 @@ proc family {name master stage setup_first} {
       if {[string match macro_clock* $name]} { return memory_clock }
       if {[string match register_clock_delay* $name]} { return register_clock_delay }
       if {[string match scan_lockup_* $name] && [string match DLL* $master]} { return lockup }
+      if {[string match scan_out_port_buffer_* $name] && [is_buffer $master]} { return scan_output }
     }
     detail - cts - route - eco {
       if {$stage eq "detail" && [regexp {^(input|output)\d+$} $name] && [is_buffer $master]} {

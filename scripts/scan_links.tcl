@@ -93,8 +93,6 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm SI]
   } elseif {[string match scan_lockup_* $name] && [[$inst getMaster] getName] eq $lockup_master} {
     set pin [$inst findITerm D]
-  } elseif {[string match scan_out_buffer_* $name]} {
-    set pin [$inst findITerm A]
   } else {
     continue
   }
@@ -131,8 +129,8 @@ foreach inst [$block getInsts] {
   dict set link_hold $name $holds
 }
 
-# Hold buffers between a scan output buffer and its port count for the
-# chain's last link.
+# Each chain ends at its port, traced back through buffers to its last
+# flop. Hold buffers on the way count for the chain's last link.
 foreach bterm [$block getBTerms] {
   if {![string match "${scan_out_port}*" [$bterm getName]]} {
     continue
@@ -150,13 +148,8 @@ foreach bterm [$block getBTerms] {
       break
     }
     if {![is_repeater $driver]} {
-      # Repair took the chain's output buffer out, so the port ends the chain
       dict set next [$driver getName] port:[$bterm getName]
       dict set link_hold port:[$bterm getName] $holds
-      break
-    }
-    if {[string match scan_out_buffer_* [$driver getName]]} {
-      dict incr link_hold [$driver getName] $holds
       break
     }
     if {[is_hold_buffer $driver] && [serves_scan_only $driver]} {
@@ -170,7 +163,7 @@ foreach bterm [$block getBTerms] {
 proc kind_of {name} {
   global block
   set inst [$block findInst $name]
-  if {[string match scan_out_buffer_* $name] || [string match port:* $name]} {
+  if {[string match port:* $name]} {
     return end
   }
   if {[$inst findITerm SI] ne "NULL"} {
