@@ -83,6 +83,12 @@ equivalence: $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
 ci-equivalence: $(CI_PLACE_TARGET) $(EQUIV_REFERENCE)
 	$(call run_equivalence,$(CI_PLACED_NETLIST),$(CI_DIR)/equivalence)
 
+# The final netlist too: the clock tree stage stitches the chains again and
+# rewires their ends, after the placed netlist that CI proves.
+.PHONY: final-equivalence
+final-equivalence: $(PNR_DIR)/final.odb $(EQUIV_REFERENCE)
+	$(call run_equivalence,$(PNR_DIR)/final.v,build/equivalence_final)
+
 .PHONY: bench-poppy
 
 bench-poppy: bench-four-state
