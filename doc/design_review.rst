@@ -300,11 +300,15 @@ the testbench's, named as the bench selects them, and model cases are in
      - The new chains, the ``scan_en`` tree and the shared ties had not run through the
        clock tree together.
      - medium
-     - Run ``route_recovery`` took them to the final layout, where a chain's output
-       buffer that repair at placement had removed stopped the tree stage. The port's
-       buffer now takes that chain's end.
-     - ``make scan-shift``, ``make mode-change``, ``make scan-links``,
-       ``make check-floorplan``, ``make cell-account``
+     - The first full run stopped in the tree stage on a chain whose output buffer
+       repair at placement had removed. The next one failed sign-off's ``rtl`` check,
+       because repair at placement had also moved functional loads onto a chain's
+       output buffer, which the second stitch then moved to the new chain end. The
+       port's own driver now takes each chain's end, old output buffers stay on their
+       flops, and the final netlist of ``route_recovery`` proves equal to the RTL.
+     - ``make final-equivalence``, sign-off ``rtl``, ``make scan-shift``,
+       ``make mode-change``, ``make scan-links``, ``make check-floorplan``,
+       ``make cell-account``
    * - V7
      - A synchronizer's source second to last in the order, with its second stage
        last, is not moved apart, and nothing checks the rule after stitching.

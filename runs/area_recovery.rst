@@ -5,8 +5,8 @@ Release 1.0.1 placed 63,876 logic cells against the requirements' plan of about
 47,000, and its cell account named four classes larger than their cause needed: hold
 buffers on scan links, repair buffers kept from global placement, one tie cell a tied
 pin, and inverters on QN. Run ``route_recovery`` is the layout of the release 1.1 flow
-from the unchanged synthesized netlist, on the unchanged die. It places 62,113 logic
-cells, 1,763 fewer.
+from the unchanged synthesized netlist, on the unchanged die. It places 62,105 logic
+cells, 1,771 fewer.
 
 Changes
 -------
@@ -23,8 +23,8 @@ Changes
 - ``scan_en`` gets a planned tree at placement: leaves of at most 96 scan enable pins by
   location on BUFx16f, and branches of at most 12 leaves. The clock gates' test enables
   stay on the port buffer's net, since in the deeper tree they missed setup by 61 ps.
-- Where repair at placement removed a chain's output buffer, the port's own buffer
-  takes the chain's end.
+- The port's own driver takes each chain's end. The old scan output buffers are
+  removed where nothing else reads them (see below for why they are not moved).
 
 Results
 -------
@@ -37,16 +37,16 @@ Results
      - ``route_recovery``
    * - Logic cells as placed
      - 63,876
-     - 62,113
+     - 62,105
    * - Scan links across leaves, of all scan links
      - 5,508 of 12,119
      - 521 of 12,113
    * - Hold buffers on scan links
      - 2,093
-     - 398
+     - 397
    * - Hold buffers, all
      - 2,853
-     - 1,454
+     - 1,380
    * - Lockup latches
      - 7
      - 1
@@ -55,24 +55,24 @@ Results
      - 34
    * - Design repair buffers
      - 5,247
-     - 3,349
+     - 3,382
    * - Setup repair buffers and logic
      - 1,816
-     - 3,455
+     - 3,574
    * - Design area after routing (um2)
      - 14,067
-     - 13,916
+     - 13,892
    * - Worst setup, func SS, flow's final report (ps)
      - +53
-     - +63.6
+     - +74.7
    * - Worst hold, func and shift FF, flow's final report (ps)
      - +5.5
-     - +9.6 and +9.6
+     - +9.9 and +9.9
 
-The worst hold path at FF is now the same functional path in both modes,
-``u_reg.released_q[1]`` to ``u_reg.g_counter[4].u_counter.count[2]``. In 1.0.1 it was a
-scan link between flops on different leaves. The worst scan link at FF is
-``scan_in[2]`` into ``u_ct.g_entry[17].u_entry.address[3]`` (+177 ps at SS). ``make
+The worst hold path at FF is the same in both modes, a scan link between two
+conflict-table entries on different leaves, ``u_ct.g_entry[17].u_entry.head_vc[1]`` to
+the scan input of ``u_ct.g_entry[26].u_entry.head[5]`` (+9.9 ps). In 1.0.1 it was also
+a scan link across leaves, at +5.5 ps in sign-off. ``make
 scan-links`` gives the link counts and ``make cell-account`` the rest.
 
 .. code-block:: text
@@ -81,16 +81,16 @@ scan-links`` gives the link counts and ``make cell-account`` the rest.
    chains: 16 of 756 to 756 flops, 1 lockup latches
    link                                     links hold buffers
    flop to flop on one clock gate net       10487            0
-   flop to flop on one leaf, other gate      1071            1
+   flop to flop on one leaf, other gate      1071            0
    flop to flop across leaves                 521          354
    into or out of a lockup latch               2            0
    from scan_in or to scan_out                32           43
-   all scan links                           12113          398
+   all scan links                           12113          397
 
 What did not help
 -----------------
 
-- Setup repair grew from 1,816 to 3,455 cells. With one end 3.9 ps short at detailed
+- Setup repair grew from 1,816 to 3,574 cells. With one end 3.9 ps short at detailed
   placement, setup repair sized the whole design (2,511 buffers in, 1,737 out, 33,555
   cells resized), where in 1.0.1 the same step resized 14 cells. Limiting setup repair
   to the cells of failing paths at detailed placement, the tree and global routing
@@ -109,13 +109,30 @@ What did not help
 Runs of the same flow with small placement changes spread over about 400 cells. The
 whole-design sizing pass in setup repair, about 1,000 buffers, comes or goes with them.
 
+A broken netlist on the way
+---------------------------
+
+The first layout of this flow failed sign-off's ``rtl`` check in a whole run: the next
+states of the eight ``outstanding`` bits of link 1's first credit counter differed from
+the RTL. Equivalence of the placed netlist had passed in CI, and the netlist after the
+clock tree stage already differed. Repair at placement had moved functional loads of
+chain 14's last flop, ``u_lq1.g_credit[0].u_credit.returned``, onto that chain's scan
+output buffer, a buffer of the same signal. The second stitch then moved the buffer's
+input to the new chain end, ``u_lq3.bypass_flit[77]``, and the credit counter read
+that flop. The second stitch now leaves every old output buffer on its flop, connects
+the port's own driver to the new chain end, and removes an old buffer only when
+nothing reads it. ``make final-equivalence`` proves the final netlist equal to the
+RTL. Before the cause was found, the clock tree stage was split so that repair starts
+from a saved tree (``8_tree``), on the guess that repair in the same session was at
+fault. The layout with the split alone still differed, so the guess was wrong, but
+the split stays as a restart point. The whole sign-off run on the broken layout was
+stopped after its ``rtl`` check, and the layout figures above are those of the
+corrected flow.
+
 Checks on ``route_recovery``
 ----------------------------
 
-Passed: the floorplan check (utilization 47.8%, chains read from the final DEF), the
-GDS layer check, the SLVT share (0%), the scan-shift run on the final netlist through
-all 16 chains, and the mode-change run. The clock skew report gives a range of 105.1 ps
-over the ``clk`` registers at SS (76.3 ps in 1.0.1) and 56.3 ps over the port registers
-(64.0 ps in 1.0.1). The latest register clock arrives 30 ps later than in 1.0.1, which
-was not traced. The whole sign-off run on this layout is in the record of
-release 1.1.
+Passed: equivalence of the final netlist with the RTL, the floorplan check
+(utilization 47.8%, chains read from the final DEF), the GDS layer check, the SLVT
+share, the scan-shift run on the final netlist through all 16 chains, and the
+mode-change run. The whole sign-off run on this layout is left for the release.

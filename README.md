@@ -27,10 +27,10 @@ below stand beside the pass.
 **Release 1.1, in progress.** Release 1.1 recovers area at unchanged function: the
 chains are stitched again along the clock tree, tied pins share tie cells, and
 `scan_en` has a planned buffer tree. The layout of commit `f79b3f3` (run
-`route_recovery`, [record](runs/area_recovery.rst)) places 62,113 logic cells against
-63,876, with 398 hold buffers on scan links against 2,093, on the same die, and the
-flow's final report gives +63.6 ps of setup at SS and +9.6 ps of hold at FF in both
-modes. It is not signed off yet: the figures below are release 1.0.1's.
+`route_recovery`, [record](runs/area_recovery.rst)) places 62,105 logic cells against
+63,876, with 397 hold buffers on scan links against 2,093, on the same die, and the
+flow's final report gives +74.7 ps of setup at SS and +9.9 ps of hold at FF in both
+modes. The final netlist proves equal to the RTL. It is not signed off yet: the figures below are release 1.0.1's.
 
 ## Targets and results
 
@@ -82,16 +82,16 @@ rules check with its failing case.
   too loose. The counts stand against 47,000 here instead.
 - The block has 53,263 cells at synthesis and 63,876 logic cells as placed in release
   1.0.1, against about 47,000 planned (36% over as placed). `doc/plan.rst` accounts
-  for every placed cell by class and stage. The release 1.1 flow places 62,113 (32%
+  for every placed cell by class and stage. The release 1.1 flow places 62,105 (32%
   over, run `route_recovery`): hold buffers on scan links, tie cells and late design
-  repair were recovered, but setup repair grew from 1,816 to 3,455 cells, because one
+  repair were recovered, but setup repair grew from 1,816 to 3,574 cells, because one
   end 3.9 ps short at placement makes setup repair size the whole design. The
   inverters on QN (4,631) were not recovered: storing a register's complement saved
   no area and fails sign-off's check of the netlist against the RTL ([record](runs/register_polarity.rst)).
   The die stays, because the recovered cells come after placement.
 - Hold slack is thin in release 1.0.1: +5.5 ps at FF on the worst path (a scan link),
-  with 8 ps of uncertainty already in the constraints. The release 1.1 flow gives +9.6
-  ps on a functional path in the flow's final report. The flow now extracts with sign-off's
+  with 8 ps of uncertainty already in the constraints. The release 1.1 flow gives +9.9
+  ps in the flow's final report, still on a scan link across leaves. The flow now extracts with sign-off's
   command and rules, so its final hold figures lie within 0.1 ps of sign-off's, and its
   ECO stage repairs hold and setup to 1 ps ([record](runs/flow_extraction.rst)).
 - The kit has one set of extraction rules, so the slow and fast corners differ in
