@@ -135,4 +135,7 @@ Checks on ``route_recovery``
 Passed: equivalence of the final netlist with the RTL, the floorplan check
 (utilization 47.8%, chains read from the final DEF), the GDS layer check, the SLVT
 share, the scan-shift run on the final netlist through all 16 chains, and the
-mode-change run. The whole sign-off run on this layout is left for the release.
+mode-change run. The clock skew report gives a range of 100.6 ps over the ``clk``
+registers at SS (76.3 ps in 1.0.1) and 57.8 ps over the port registers (64.0 ps). The
+latest register clock arrives 23 ps later than in 1.0.1, which was not traced. The
+whole sign-off run on this layout is left for the release.

@@ -8,7 +8,7 @@ store, and issues them on four 112-bit links with three credited virtual channel
 each. It is one flat block on ASAP7 without M8 and M9, at 800 MHz, with ten SRAM
 macros.
 
-![Routed layout](runs/layout.png)
+![Routed layout of run route_recovery, the release 1.1 flow](runs/layout.png)
 
 **Status: release 1.0.1, signed off by the sign-off command.** `make signoff` on
 commit `fb62463`, in a clean clone beside the locked limits whose empty `build` link it
