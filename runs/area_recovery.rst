@@ -137,5 +137,22 @@ Passed: equivalence of the final netlist with the RTL, the floorplan check
 share, the scan-shift run on the final netlist through all 16 chains, and the
 mode-change run. The clock skew report gives a range of 100.6 ps over the ``clk``
 registers at SS (76.3 ps in 1.0.1) and 57.8 ps over the port registers (64.0 ps). The
-latest register clock arrives 23 ps later than in 1.0.1, which was not traced. The
-whole sign-off run on this layout is left for the release.
+latest register clock arrives 23 ps later than in 1.0.1, which was not traced. 
+
+A partial sign-off run on this layout (run ``so_recovery``, ``signoff run --only
+rtl,equiv,slack,electrical,structure,crossings``, layout of commit ``d30ade0``) passed
+all six checks: the final netlist matches the RTL by proof, setup slack is +69.7 ps
+(functional, SS) and hold slack +9.8 ps at FF in both modes, with no slew,
+capacitance or fanout violation. The flow's final report gives 5.0 ps more setup
+slack than sign-off here, where the two agreed within 1 ps on release 1.0.1's layout;
+that was not traced. The whole sign-off run on this layout is left for the release.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  crossings    6 of 6 items passed, 205 s
+   PASS  rtl          7 of 7 items passed, 1307 s
+   PASS  electrical   13 of 13 items passed, 1349 s
+   PASS  slack        36 of 36 items passed, 1352 s
+   figures: period_ns=1.25 setup_slack_ns=0.069662 hold_slack_ns=0.009842

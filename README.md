@@ -26,11 +26,15 @@ below stand beside the pass.
 
 **Release 1.1, in progress.** Release 1.1 recovers area at unchanged function: the
 chains are stitched again along the clock tree, tied pins share tie cells, and
-`scan_en` has a planned buffer tree. The layout of commit `f79b3f3` (run
+`scan_en` has a planned buffer tree. The layout of commit `d30ade0` (run
 `route_recovery`, [record](runs/area_recovery.rst)) places 62,105 logic cells against
 63,876, with 397 hold buffers on scan links against 2,093, on the same die, and the
 flow's final report gives +74.7 ps of setup at SS and +9.9 ps of hold at FF in both
-modes. The final netlist proves equal to the RTL. It is not signed off yet: the figures below are release 1.0.1's.
+modes. The final netlist proves equal to the RTL. A partial sign-off run on it
+(`so_recovery`: rtl, equiv, slack, electrical, structure, crossings) passed, with
++69.7 ps of setup and +9.8 ps of hold at FF. The whole sign-off and the release run
+have not been made, so it is not signed off yet: the figures below are release
+1.0.1's.
 
 ## Targets and results
 
