@@ -32,7 +32,9 @@ chains are stitched again along the clock tree, tied pins share tie cells, and
 flow's final report gives +74.7 ps of setup at SS and +9.9 ps of hold at FF in both
 modes. The final netlist proves equal to the RTL. A partial sign-off run on it
 (`so_recovery`: rtl, equiv, slack, electrical, structure, crossings) passed, with
-+69.7 ps of setup and +9.8 ps of hold at FF. The whole sign-off and the release run
++69.7 ps of setup and +9.8 ps of hold at FF, and `make ci` passed 11 of 11 steps on
+commit `3e8f600` from a clean clone with an empty home folder. The whole sign-off and
+the release run
 have not been made, so it is not signed off yet: the figures below are release
 1.0.1's.
 
