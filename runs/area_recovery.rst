@@ -137,15 +137,15 @@ Passed: equivalence of the final netlist with the RTL, the floorplan check
 share, the scan-shift run on the final netlist through all 16 chains, and the
 mode-change run. The clock skew report gives a range of 100.6 ps over the ``clk``
 registers at SS (76.3 ps in 1.0.1) and 57.8 ps over the port registers (64.0 ps). The
-latest register clock arrives 23 ps later than in 1.0.1, which was not traced. 
+latest register clock arrives 23 ps later than in 1.0.1 (traced below).
 
 A partial sign-off run on this layout (run ``so_recovery``, ``signoff run --only
 rtl,equiv,slack,electrical,structure,crossings``, layout of commit ``d30ade0``) passed
 all six checks: the final netlist matches the RTL by proof, setup slack is +69.7 ps
 (functional, SS) and hold slack +9.8 ps at FF in both modes, with no slew,
 capacitance or fanout violation. The flow's final report gives 5.0 ps more setup
-slack than sign-off here, where the two agreed within 1 ps on release 1.0.1's layout;
-that was not traced. The whole sign-off run on this layout is left for the release.
+slack than sign-off here, where the two agreed within 1 ps on release 1.0.1's layout
+(traced below). The whole sign-off run on this layout is left for the release.
 
 .. code-block:: text
 
@@ -156,3 +156,42 @@ that was not traced. The whole sign-off run on this layout is left for the relea
    PASS  electrical   13 of 13 items passed, 1349 s
    PASS  slack        36 of 36 items passed, 1352 s
    figures: period_ns=1.25 setup_slack_ns=0.069662 hold_slack_ns=0.009842
+
+Two differences traced
+----------------------
+
+Both were read on ``route_recovery`` with OpenROAD scripts run once outside the flow,
+against the final SPEF at SS; the scripts are not part of the repository.
+
+The later clock of the ``clk`` registers. Every register's clock path was walked back
+from its clock pin to the port, on this layout and on ``route_intake`` with the SPEF of
+release 1.0.1's views. The 1,728 registers behind the 32 line gates of the conflict
+table (54 a gate) sit two buffer levels below their gate, and arrive on average 25 ps
+after the other 10,284 registers in both layouts (325.5 against 300.2 ps here, 323.7
+against 299.0 ps in 1.0.1). The tail grew on a few of those gates. The latest
+register, ``u_ct.g_entry[23].u_entry.socket[1]`` at 377.8 ps, is behind entry 23's
+gate, whose clock input comes through a buffer that drives that gate alone, one level
+more than its neighbours; entry 18's gate follows at 376.4 ps. 249 register clock pins
+arrive after 345 ps, against 58 in 1.0.1. The tree builder left the gated branches
+late in both layouts; which gates come latest follows the placement it worked on,
+which differs here. The timing views' logs name the same latest register (``timing_SS.log``: 366.5
+ps latest rising latency of ``clk`` with the early and late derates, 340.5 ps in
+1.0.1). Skew between registers that exchange data is what setup and hold see, and both
+pass in sign-off.
+
+The flow's 5 ps of extra setup. The worst functional setup path at SS is the same in
+both timers, the input port ``req1_data[8]`` to ``u_in1.main_hash[0]``, with the same
+cell and wire delays to 0.1 ps. The port budget of that input counts from the clock
+arrival of a reference register that the sign-off command's SDC procedure
+``at_mean_arrival`` chooses, the register nearest the mean arrival. The procedure has
+one form for the sign-off timer and another for the place-and-route tool, and on this
+layout they choose different registers: sign-off takes
+``u_lq2.u_staging.entry_flit[41]`` with a late arrival of 305.2 ps, the flow takes
+``u_ct.g_entry[4].u_entry.address[4]`` at 300.0 ps. The 5.2 ps between the two
+reference arrivals is the whole difference. On release 1.0.1's layout the worst path
+was a port path as well (``req1_data[9]`` to ``u_in1.main_hash[1]`` at +52.8 ps, in a
+sign-off slack run on that layout with the derived rules), and the flow's figure lay
+0.2 ps from sign-off's, so the two choices came out nearly equal there; they were not
+read on that layout. Sign-off's figure is the one that signs off; the flow's setup
+margin on port inputs is 5 ps optimistic on this layout.
+
