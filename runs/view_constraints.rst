@@ -268,3 +268,33 @@ now agree. Shift FF setup still misses by 4.2 ps from clock pessimism removal, a
 functional FF setup by 1.0 ps, just over the comparison's 1.0 ps bound, in the flow's
 one session with four scenes. The hand-off SPEF is now sign-off's, so the generated
 constraints' reference pins belong to the parasitics that sign-off times.
+
+Release 1.1
+-----------
+
+``make view-sdc-compare`` on ``route_recovery``, in a clean clone of commit
+``eb283a3`` whose layout and views it had built, took 14 minutes and failed on four
+figures. The generated constraints and the source constraints agree on every figure,
+and both equal sign-off's figures of run ``signoff_eighth`` (setup +69.66 ps and hold
++24.90 ps at SS, hold +9.84 ps at FF). The flow's final report differs:
+
+.. code-block:: text
+
+   mode   corner figure                    flow    source     views
+   func   SS     setup                    74.70     69.66     69.66
+   func   SS     hold                     30.00     24.90     24.90
+   func   FF     setup                   368.20    369.25    369.25
+   shift  SS     hold                     30.00     24.90     24.90
+   FAIL func SS setup: views 69.662 ps, flow 74.700 ps
+   FAIL func SS hold: views 24.900 ps, flow 30.000 ps
+   FAIL func FF setup: views 369.254 ps, flow 368.200 ps
+   FAIL shift SS hold: views 24.900 ps, flow 30.000 ps
+   4 figures differ by more than 1.0 ps or are missing
+
+The three misses at SS are port paths (the input ``req1_data[8]`` for setup and
+``rsp1_data[0]`` for hold). Their budgets count from the reference register that the
+mean-arrival procedure chooses, and its form in the place-and-route tool chooses a
+register 5.2 ps earlier than its form in the sign-off timer on this layout (run record
+"Area recovery for release 1.1", section "Two differences traced"). The generated
+constraints carry sign-off's choice. Functional FF setup misses by 1.05 ps, as on
+release 1.0.1. Shift FF setup, which missed by 4.2 ps on release 1.0.1, now agrees.
