@@ -145,7 +145,8 @@ all six checks: the final netlist matches the RTL by proof, setup slack is +69.7
 (functional, SS) and hold slack +9.8 ps at FF in both modes, with no slew,
 capacitance or fanout violation. The flow's final report gives 5.0 ps more setup
 slack than sign-off here, where the two agreed within 1 ps on release 1.0.1's layout
-(traced below). The whole sign-off run on this layout is left for the release.
+(traced below). The whole sign-off run on this layout is in the run record "Eighth
+whole sign-off run, on the release 1.1 layout".
 
 .. code-block:: text
 
