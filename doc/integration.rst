@@ -6,6 +6,29 @@ processor, one instance for each home-agent cluster. It uses M1 to M7 only, and 
 chip keeps one M7 track in three across it for its own routing. What is seen at the
 ports and registers is specified in "Soldotna-MIS interface".
 
+Release 1.1
+-----------
+
+Release 1.1 changes the layout inside the block only. For chip integration:
+
+- Unchanged: the outline (134.784 x 215.730 um), the pins and their positions, the
+  reserved M7 tracks, the supply straps and feed points. The abstract
+  (``soldotna.lef``), ``pin_order.csv`` and ``feed_points.csv`` written by ``make
+  views`` equal those of release 1.0.1 byte for byte, so a chip floorplan made for
+  1.0.1 takes 1.1 as it is.
+- Changed: the scan chains' order. The chains were stitched again along the clock
+  tree; each still runs from ``scan_in[i]`` to ``scan_out[i]`` through 756 flops, the
+  ``cfg_clk`` flops lead one chain behind its only lockup latch, and
+  ``scan_chains.csv`` gives the new order. Test patterns made for 1.0.1 do not apply.
+- Changed: the timing views, netlist, SPEF and GDS. The port budgets hold as before
+  (sign-off run ``signoff_eighth``), but the block's own clock latency moved: the
+  latest rising ``clk`` latency in the SS view's log is 366.5 ps against 340.5 ps, and
+  the range of ``clk`` latency at SS 213.2 to 366.5 ps against 206.4 to 340.5 ps. A
+  chip tree balanced to the 1.0.1 views must be balanced again to the 1.1 views.
+
+What changed inside the block, and the runs that sign it off, are in "Soldotna-MIS
+releases", section "Release 1.1".
+
 Placement
 ---------
 
@@ -121,6 +144,10 @@ M7 node. The figures rest on the memories' typical-only views and are estimates.
    * - Left for the chip, 18.9 mV less the block's drop (mV)
      - 8.97
      - 10.02
+
+Run ``signoff_eighth``, on the release 1.1 layout, gives the same power (72.8 mW) and
+the same worst drop on each rail (9.93 and 8.88 mV, at the memory ``u_lq0.lo``). The
+feed point currents were not read again for release 1.1.
 
 The feed points over the link queues' memories in the east carry the most current,
 three to four times the mean, and those at the south-west corner less than 0.05 mA.

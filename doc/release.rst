@@ -1,6 +1,133 @@
 Soldotna-MIS releases
 =====================
 
+Release 1.1
+-----------
+
+Release 1.1 recovers area at unchanged function. The RTL (commit ``c2f549f``), the
+bench, the synthesized netlist (53,263 cells), the die, the regions, the macro places,
+the pins and the supply grid are those of release 1.0.1; the layout is
+``route_recovery``, built by the flow of commit ``d30ade0`` and again, to the same DEF
+byte for byte, from a clean clone of the release commit.
+
+What changed, and why:
+
+- The scan chains are stitched a second time once the clock tree is built, leaf by
+  leaf, so that consecutive flops share a leaf buffer. In 1.0.1 the chains were
+  stitched by location before the tree, 5,508 of 12,119 scan links crossed leaves, and
+  the 2,093 hold buffers on scan links all sat on such links. Now 521 of 12,113 cross
+  leaves and 397 hold buffers serve scan links. The 16 chains keep 756 flops each;
+  the ``cfg_clk`` flops lead one chain behind its only lockup latch (there were seven).
+  The port's own driver takes each chain's end. ``scan_chains.csv`` in the hand-off
+  views gives every chain's order, which changed throughout.
+- Tied pins share a tie cell, at most 16 pins within 5 um, most of them the write
+  masks of the link queues' memories: 514 tie cells became 34.
+- ``scan_en`` has a planned buffer tree at placement (88 cells), which cut the design
+  repair buffers of global placement from 4,534 to 3,207.
+- The clock tree stage is saved in two parts, the tree with the second stitch
+  (``8_tree``) and its repair (``8_cts``), as a restart point.
+- New targets: ``make outline`` derives the die from the placed area, ``make
+  scan-links`` counts the scan links by kind, and ``make final-equivalence`` proves the
+  final netlist equal to the RTL.
+- Not recovered: the 4,636 inverters on QN (storing registers' complements saved no
+  area and fails sign-off's check of the netlist against the RTL, run record "Register
+  polarity and the inverters on QN"), and setup repair grew from 1,816 to 3,574 cells
+  (run record "Area recovery for release 1.1").
+
+The die stays at 134.784 x 215.730 um, because the recovered cells come after
+placement: ``make outline`` gives the same 78 columns and 799 rows at 47.8% placed.
+The abstract, the pin order file and the feed points of 1.1 equal those of 1.0.1 byte
+for byte.
+
+Runs that sign it off: the whole run ``signoff_eighth`` (``signoff run --record`` on
+the layout of commit ``d30ade0``, in a clone of ``eb283a3``, SIGNOFF PASS), which wrote
+``runs/signoff.csv``; the release run ``release_1_1`` (``make signoff`` on the release
+commit ``d6dd11a`` in a clean clone with an empty ``build`` link, run record
+"Release 1.1 run, from a clean clone"); and ``make ci`` from a clean clone of the
+same commit.
+
+.. list-table:: Figures that moved: sign-off's from ``signoff_seventh`` and ``signoff_eighth``, cell counts from ``make cell-account`` on ``route_intake`` and ``route_recovery``, latency from the SS timing view's log
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Change
+   * - Logic cells as placed (``make cell-account``)
+     - 63,876
+     - 62,105
+     - -1,771 (-2.8%)
+   * - Hold buffers, of them on scan links
+     - 2,853, 2,093
+     - 1,380, 397
+     - -1,473, -1,696
+   * - Tie cells
+     - 514
+     - 34
+     - -480
+   * - Setup repair buffers and logic
+     - 1,816
+     - 3,574
+     - +1,758
+   * - Cell area without the memories
+     - 10,252 um2
+     - 10,078 um2
+     - -1.7%
+   * - Setup slack, functional SS
+     - +52.8 ps
+     - +69.7 ps
+     - +16.9 ps
+   * - Hold slack, FF (both modes)
+     - +5.5 ps
+     - +9.8 ps
+     - +4.3 ps
+   * - Hold slack, SS
+     - +16.8 ps
+     - +24.9 ps
+     - +8.1 ps
+   * - Clock skew, ``clk``
+     - 72.6 ps
+     - 96.0 ps
+     - +23.4 ps
+   * - Latest rising ``clk`` latency in the SS timing view
+     - 340.5 ps
+     - 366.5 ps
+     - +26.0 ps
+   * - Wire length
+     - 733,138 um
+     - 741,536 um
+     - +1.1%
+   * - Power, bench workload at SS
+     - 72.92 mW
+     - 72.81 mW
+     - -0.2%
+
+The worst hold path at FF is still a scan link across two leaves, now from
+``u_ct.g_entry[17].u_entry.head_vc[1]`` to the scan input of
+``u_ct.g_entry[26].u_entry.head[5]``. The later clock of some ``clk`` registers comes
+from the conflict table's line-gated branches (run record "Area recovery for release
+1.1", section "Two differences traced"); the port register skew at SS is 56.3 ps
+against its limit of 62.5 ps. The die, core, synthesized count, static drop (9.93 mV,
+1.58%), coverage, mutants and bench figures did not move.
+
+What is open
+~~~~~~~~~~~~
+
+- The block places 62,105 logic cells, 32% over the specification's planned size of
+  about 47,000; the locked cell limit is twice that size. The account by class, and
+  which classes still exceed their cause, is in "Soldotna-MIS plan", section "Cells as
+  placed".
+- Hold slack at FF is +9.8 ps, with 8 ps of uncertainty already in the constraints.
+- The flow's final report reads functional setup 5 ps above sign-off on this layout,
+  because the two forms of the port budgets' reference register choose different
+  registers.
+- The kit has one set of extraction rules, so the slow and fast corners differ in
+  their libraries alone.
+- ``make view-sdc-compare`` fails against the flow's own final report on four
+  figures, three of them port paths at SS (the reference register above) and
+  functional FF setup by 1.05 ps; the generated constraints equal sign-off's figures
+  (run record "Hand-off constraints that stand alone", section "Release 1.1").
+
 Release 1.0.1
 -------------
 
