@@ -20,3 +20,4 @@ route_intake,final,0.053,0.000,0.006,0,0,14067,release 1.0.1: a clean clone rebu
 recovery_few_cells,clock tree,-0.153,-12.004,0.010,n/a,n/a,n/a,setup repair limited to the cells of failing paths at placement and after the tree; 357 ends short on clock gate enables after the tree; stopped
 route_broken_stitch,final,0.064,0.000,0.010,0,0,13916,first layout of the 1.1 flow; sign-off rtl check failed on eight credit counter bits of link 1 because the second stitch moved a scan output buffer that functional loads shared; stopped
 route_recovery,final,0.075,0.000,0.010,0,0,13892,release 1.1 flow: chains stitched again along the clock tree with the port drivers taking the chain ends; shared tie cells; planned scan_en tree; 62105 logic cells as placed; same die; final netlist equal to the RTL; partial sign-off so_recovery: rtl, slack (+69.7 ps setup, +9.8 ps hold) and electrical pass
+route_recovery,final,0.075,0.000,0.010,0,0,13892,release 1.1: a clean clone rebuilt this layout exactly and make signoff passed on d6dd11a with lock, goals and record passing (whole run signoff_eighth; run release_1_1)

@@ -10,56 +10,44 @@ macros.
 
 ![Routed layout of run route_recovery, the release 1.1 flow](runs/layout.png)
 
-**Status: release 1.0.1, signed off by the sign-off command.** `make signoff` on
-commit `fb62463`, in a clean clone beside the locked limits whose empty `build` link it
-had filled from the committed files (the clone was made at commit `0d281b7`, four
-commits earlier, and the later commits touch no input of the layout, see the record),
-gave SIGNOFF PASS in both
-modes at SS, TT and FF, every corner extracted with the reduced stack's rules, with the
-limits compared, the outline goal met, every figure within its record, and every own
-check passing (run `release_1_0_1`, [record](runs/release_1_0_1.rst)). `make ci` passed
-11 of 11 steps on the same commit from a clean clone with an empty home folder. The
-release note is [doc/release.rst](doc/release.rst). The figures below come from the
-whole run `signoff_seventh` on the same layout ([record](runs/signoff_seventh.rst)),
-which wrote `runs/signoff.csv` and which the release run reproduced. The open items
-below stand beside the pass.
-
-**Release 1.1, in progress.** Release 1.1 recovers area at unchanged function: the
-chains are stitched again along the clock tree, tied pins share tie cells, and
-`scan_en` has a planned buffer tree. The layout of commit `d30ade0` (run
-`route_recovery`, [record](runs/area_recovery.rst)) places 62,105 logic cells against
-63,876, with 397 hold buffers on scan links against 2,093, on the same die, and the
-flow's final report gives +74.7 ps of setup at SS and +9.9 ps of hold at FF in both
-modes. The final netlist proves equal to the RTL. A partial sign-off run on it
-(`so_recovery`: rtl, equiv, slack, electrical, structure, crossings) passed, with
-+69.7 ps of setup and +9.8 ps of hold at FF, and `make ci` passed 11 of 11 steps on
-commit `3e8f600` from a clean clone with an empty home folder. The whole sign-off and
-the release run
-have not been made, so it is not signed off yet: the figures below are release
-1.0.1's.
+**Status: release 1.1, signed off by the sign-off command.** `make signoff` on the
+release commit `d6dd11a`, in a clean clone beside the locked limits and testbench whose
+empty `build` link it filled from the committed files, gave SIGNOFF PASS in both modes
+at SS, TT and FF, every corner extracted with the reduced stack's rules, with the lock
+(limits and testbench) passing, the outline goal met, every figure within its record,
+and every own check passing (run `release_1_1`, [record](runs/release_1_1.rst)).
+`make ci` passed 11 of 11 steps on the same commit from a clean clone with an empty home
+folder. The release note is [doc/release.rst](doc/release.rst). The figures below come
+from the whole run `signoff_eighth` on the same layout
+([record](runs/signoff_eighth.rst)), which wrote `runs/signoff.csv` and which the
+release run reproduced. Release 1.1 recovers area at unchanged function: the chains
+are stitched again along the clock tree, tied pins share tie cells, and `scan_en` has
+a planned buffer tree, on the die, pins and grid of release 1.0.1 (commit `fb62463`).
+The open items below stand beside the pass.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff_seventh` on commit `2bbba8b` (layout
-`route_intake`, RTL of commit `c2f549f`), whose main figures are kept in
-`runs/signoff.csv` (written by the sign-off command's `--record`), unless the source
-says otherwise. Sign-off extracts every corner with the reduced stack's rules, and the
-hand-off SPEF is that same extraction. Figures that rest on the memories'
-typical-only views (timing through them, power and IR drop) are estimates.
+Figures come from the whole sign-off run `signoff_eighth` on commit `eb283a3` (layout
+`route_recovery`, built by the flow of commit `d30ade0`, RTL of commit `c2f549f`),
+whose main figures are kept in `runs/signoff.csv` (written by the sign-off command's
+`--record`), unless the source says otherwise. Sign-off extracts every corner with the
+reduced stack's rules, and the hand-off SPEF is that same extraction. Figures that rest
+on the memories' typical-only views (timing through them, power and IR drop) are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +52.8 ps (functional), +4.81 ns (shift) | sign-off slack, all modes and corners pass |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +5.5 ps at FF, +16.8 ps at SS | sign-off slack |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +69.7 ps (functional), +4.78 ns (shift) | sign-off slack, all modes and corners pass |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +9.8 ps at FF, +24.9 ps at SS, both modes | sign-off slack |
 | Register clock, scan shift | 100 MHz each | met | sign-off slack |
-| Port budgets, drivers, loads | requirement 6 | held by the SDCs; worst port path of each group in [final_paths](runs/final_paths.rst) | sign-off sdc, constrained, exceptions, clocks |
-| Utilization | 48% | 47.7% placed, 49.7% routed | `make check-floorplan`, sign-off |
-| Outline | 1.6:1, long edges east and west; goal 28,800 to 29,350 um2 | 134.784 x 215.730 um (1.601), 29,077 um2, core 28,325 um2 | `make check-floorplan`, sign-off goals |
+| Port budgets, drivers, loads | requirement 6 | held by the SDCs; worst port path of each group in [final_paths](runs/final_paths.rst), read on release 1.0.1's layout and not again on 1.1 | sign-off sdc, constrained, exceptions, clocks |
+| Utilization | 48% | 47.8% placed, 49.0% routed | `make check-floorplan`, sign-off |
+| Outline | 1.6:1, long edges east and west; goal at most 29,350 um2 | 134.784 x 215.730 um (1.601), 29,077 um2, core 28,325 um2 | `make check-floorplan`, sign-off goals |
 | Static IR drop per rail | <= 3% (18.9 mV) | 9.93 mV (1.58%), worse rail | sign-off ir |
-| Power, bench workload at SS | recorded | 72.9 mW, 62.0 of it in the memories | sign-off power |
+| Power, bench workload at SS | recorded | 72.8 mW, 62.0 of it in the memories | sign-off power |
 | Scan | 16 chains, clock gating, synchronous reset | 16 chains of 756 flops, 1,297 clock gates | `make check-floorplan`, synthesis |
 | GDS layers | nothing on M8, M9 or a reserved M7 track | none | `make check-gds` |
-| Cells | about 47,000 | 53,263 at synthesis; 63,876 logic cells as placed | sign-off size, `make cell-account` on `route_intake`, see `doc/plan.rst` |
+| Cells | about 47,000 | 53,263 at synthesis; 62,105 logic cells as placed (63,876 in 1.0.1) | sign-off size, `make cell-account` on `route_recovery`, see `doc/plan.rst` |
 | Intake, links in turn | 2.0 a cycle | 2.000 | bench `workload` |
 | Intake, links at random | recorded | 1.990 | bench `workload` |
 | Park burst intake | 1.0 a cycle | 1.015 | bench `workload` |
@@ -69,37 +57,47 @@ typical-only views (timing through them, power and IR drop) are estimates.
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-Own checks on the release layout, run `release_1_0_1`: the extraction rules check, SLVT
-share 0% (RVT 54,309 and LVT 9,567 of 63,876 cells), clock skew of the `clk`
-registers 76.3 ps at SS and 64.4 ps at FF from the hand-off SPEF, and the floorplan,
+Own checks on the release layout, run `release_1_1`: the extraction rules check, SLVT
+share 0% (RVT 50,216 and LVT 11,889 of 62,105 cells), clock skew of the `clk`
+registers 100.6 ps at SS and 75.8 ps at FF from the hand-off SPEF, and the floorplan,
 abstract, scan shift through 16 chains, mode change, four-state reset run, GDS layers
-and pin order table all passing.
+and pin order table all passing. `make final-equivalence`, which is not part of `make
+signoff`, proves the same final netlist equal to the RTL (EQUIVALENT, in a clean build
+of commit `eb283a3` whose final netlist is the same file).
 
-`make ci` passed all 11 of its steps in 14.7 minutes on commit `fb62463`, from a
-clean clone with an empty home folder: bench, coverage and mutants, synthesis,
-equivalence of the synthesized and placed netlists, placement, the early sign-off
-checks, the floorplan check, the abstract check's failing case, and the extraction
-rules check with its failing case.
+`make ci` passed 11 of 11 steps in 18.5 minutes on commit `d6dd11a`, from a clean
+clone with an empty home folder: bench, coverage and mutants, synthesis, equivalence
+of the synthesized and placed netlists, placement, the early sign-off checks, the
+floorplan check, the abstract check's failing case, and the extraction rules check
+with its failing case.
 
 ## What is open
 
 - `signoff/pending` lists one item: the locked limit `cells = 94000`, which is twice
   the requirements' planned size of about 47,000, so the sign-off's size bar is twice
   too loose. The counts stand against 47,000 here instead.
-- The block has 53,263 cells at synthesis and 63,876 logic cells as placed in release
-  1.0.1, against about 47,000 planned (36% over as placed). `doc/plan.rst` accounts
-  for every placed cell by class and stage. The release 1.1 flow places 62,105 (32%
-  over, run `route_recovery`): hold buffers on scan links, tie cells and late design
-  repair were recovered, but setup repair grew from 1,816 to 3,574 cells, because one
-  end 3.9 ps short at placement makes setup repair size the whole design. The
-  inverters on QN (4,631) were not recovered: storing a register's complement saved
-  no area and fails sign-off's check of the netlist against the RTL ([record](runs/register_polarity.rst)).
-  The die stays, because the recovered cells come after placement.
-- Hold slack is thin in release 1.0.1: +5.5 ps at FF on the worst path (a scan link),
-  with 8 ps of uncertainty already in the constraints. The release 1.1 flow gives +9.9
-  ps in the flow's final report, still on a scan link across leaves. The flow now extracts with sign-off's
-  command and rules, so its final hold figures lie within 0.1 ps of sign-off's, and its
-  ECO stage repairs hold and setup to 1 ps ([record](runs/flow_extraction.rst)).
+- The block has 53,263 cells at synthesis and places 62,105 logic cells in release
+  1.1, against about 47,000 planned (32% over as placed; 63,876 in release 1.0.1).
+  `doc/plan.rst` accounts for every placed cell by class and stage. Hold buffers on
+  scan links, tie cells and late design repair were recovered, but setup repair grew
+  from 1,816 to 3,574 cells, because one end 3.9 ps short at placement makes setup
+  repair size the whole design ([record](runs/area_recovery.rst)). The inverters on
+  QN (4,636) were not recovered: storing a register's complement saved no area and
+  fails sign-off's check of the netlist against the RTL
+  ([record](runs/register_polarity.rst)). The die stays, because the recovered cells
+  come after placement.
+- Hold slack is thin: +9.8 ps at FF in both modes (+5.5 ps in release 1.0.1), on a
+  scan link across two leaves of the tree, with 8 ps of uncertainty already in the
+  constraints.
+- The latest `clk` registers, behind the line gates of conflict-table entries 23 and
+  18, arrive later than in release 1.0.1: sign-off's clock skew is 96.0 ps against
+  72.6, and the port register skew at SS 56.3 ps against its limit of 62.5 ps (run
+  `signoff_eighth`; traced in the record "Area recovery for release 1.1").
+- The flow's final report reads functional setup at SS 5 ps above sign-off's on this
+  layout (+74.7 against +69.7 ps). The worst path is a port input, and the two forms
+  of the port budgets' reference register choose registers 5.2 ps apart (traced in
+  the same record). At SS the same choice puts the flow's hold 5.1 ps above
+  sign-off's; at FF the two agree within 0.1 ps ([record](runs/flow_extraction.rst)).
 - The kit has one set of extraction rules, so the slow and fast corners differ in
   their libraries alone, with no minimum or maximum RC. The place-and-route tool's own
   extractor gives 7% more net capacitance than OpenROAD's on the same rules (131.9
@@ -107,11 +105,12 @@ rules check with its failing case.
   difference was not traced beyond the patterns in the run record "Extraction rules of
   the reduced stack".
 - The stand-alone constraints in the views give the source constraints' figures
-  exactly, but `make view-sdc-compare` fails against the flow's own final report on
-  two figures: by 1.0 ps on functional FF setup and by 4.2 ps on shift FF setup (the
-  two timers remove different clock pessimism on a path with 4.9 ns of slack), from
-  a run on `route_intake` with the flow of release 1.0.1
-  ([record](runs/view_constraints.rst)).
+  exactly, and both equal sign-off's, but `make view-sdc-compare` fails against the
+  flow's own final report on four figures on the release 1.1 layout: by 5.0 and 5.1
+  ps on functional setup and hold at SS and on shift hold at SS, all port paths
+  whose reference register the two timers choose differently, and by 1.05 ps on
+  functional FF setup, against a bound of 1.0 ps
+  ([record](runs/view_constraints.rst), section "Release 1.1").
 - Timing, power and drop through the memories rest on their typical-only views and
   are estimates. The ASAP7 kit has no antenna rules and no device-level LVS deck, so
   LVS traces metal to the cells' pins only.
@@ -130,7 +129,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (21 minutes to build from a clean clone and 139 to sign off on four cores in run `release_1_0_1`, 128 of them in the constraint audit) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (23 minutes to build from a clean clone and 129 to sign off on four cores in run `release_1_1`) |
 | `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
 | `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
 | `make view-sdc-compare` | the stand-alone constraints against the source constraints and the flow's final report |
@@ -165,5 +164,5 @@ test that asks for them.
 - `doc/units.rst`: units, instance names and the signals between them
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for chip integration, with the pin order table
-- `doc/release.rst`: releases 1.0 and 1.0.1
+- `doc/release.rst`: releases 1.0, 1.0.1 and 1.1
 - `runs/`: the run table `runs.csv` and a record of each run that decided something
