@@ -471,6 +471,8 @@ module conflict_table
   release_select #(
     .CT_ENTRIES (CT_ENTRIES)
   ) u_release (
+    .clk            (clk),
+    .rst_n          (rst_n),
     .pending        (release_candidate),
     .has_waiters    (entry_has_waiters),
     .slot_ready     (slot_ready),

@@ -338,9 +338,24 @@ module reg_port #(
 
   // The read data has no reset. An access made just before rst_n falls can
   // still be answered on the register clock side, and it must see the value
-  // that was read, not a cleared one.
+  // that was read, not a cleared one. The data are loaded once a request,
+  // never while rst_n is low, and held until the synchronized request falls,
+  // so an access made again after a short reset keeps them too.
+  logic read_load;
+  logic read_held;
+
+  assign read_load = access && rst_n && !read_held;
+
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (!request_sync) begin
+      read_held <= 1'b0;
+    end else if (read_load) begin
+      read_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
       read_data <= read_value;
     end
   end

@@ -4,6 +4,8 @@ module release_select
 #(
   parameter int CT_ENTRIES = 40
 ) (
+  input  logic                  clk,
+  input  logic                  rst_n,
   input  logic [CT_ENTRIES-1:0] pending,
   input  logic [CT_ENTRIES-1:0] has_waiters,
   input  logic [CT_ENTRIES-1:0] slot_ready,
@@ -23,23 +25,41 @@ module release_select
     return result;
   endfunction
 
+  function automatic logic [CT_ENTRIES-1:0] lowest(input logic [CT_ENTRIES-1:0] vector);
+    return vector & ~below(vector);
+  endfunction
+
+  // First set bit at or after the turn, wrapping round to entry 0.
+  function automatic logic [CT_ENTRIES-1:0] first_from(input logic [CT_ENTRIES-1:0] vector,
+                                                       input logic [CT_ENTRIES-1:0] turn);
+    logic [CT_ENTRIES-1:0] upper;
+    upper = vector & (turn | below(turn));
+    return (upper != '0) ? lowest(upper) : lowest(vector);
+  endfunction
+
+  function automatic logic [CT_ENTRIES-1:0] next_of(input logic [CT_ENTRIES-1:0] onehot);
+    return {onehot[CT_ENTRIES-2:0], onehot[CT_ENTRIES-1]};
+  endfunction
+
   // CANDIDATES
   // A hand-off needs a free slot in its waiter's VC region, because the slot
   // is reserved in the same cycle.
+  logic [CT_ENTRIES-1:0] waiting;
   logic [CT_ENTRIES-1:0] handoff_candidates;
   logic [CT_ENTRIES-1:0] free_candidates;
   logic [CT_ENTRIES-1:0] free_first;
-  logic [CT_ENTRIES-1:0] free_rest;
   logic [CT_ENTRIES-1:0] free_second;
+  logic [CT_ENTRIES-1:0] handoff_turn;
+  logic [CT_ENTRIES-1:0] free_turn;
 
-  assign handoff_candidates = pending & has_waiters & slot_ready;
+  assign waiting = pending & has_waiters;
+  assign handoff_candidates = waiting & slot_ready;
   assign free_candidates = pending & ~has_waiters;
 
-  assign handoff_select = handoff_candidates & ~below(handoff_candidates);
+  assign handoff_select = first_from(handoff_candidates, handoff_turn);
   assign handoff_valid = |handoff_candidates;
-  assign free_first = free_candidates & ~below(free_candidates);
-  assign free_rest = free_candidates & ~free_first;
-  assign free_second = free_rest & ~below(free_rest);
+  assign free_first = first_from(free_candidates, free_turn);
+  assign free_second = first_from(free_candidates & ~free_first, free_turn);
 
   // SLOTS
   // Slot 0 carries the hand-off when there is one, so a single release
@@ -47,5 +67,40 @@ module release_select
   assign slot0_select = handoff_valid ? handoff_select : free_first;
   assign slot1_select = handoff_valid ? free_first : free_second;
   assign free_select = handoff_valid ? free_first : (free_first | free_second);
+
+  // RELEASE TURN
+  // Round robin: the turn moves past the last entry released.
+  logic [CT_ENTRIES-1:0] free_last;
+
+  assign free_last = (handoff_valid || (free_second == '0)) ? free_first : free_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_turn <= CT_ENTRIES'(1);
+    end else if (free_last != '0) begin
+      free_turn <= next_of(free_last);
+    end
+  end
+
+  // HAND-OFF TURN
+  // The turn stays on a waiting entry until that entry is handed off, while
+  // entries whose slots are ready go ahead of it. An entry whose slot is not
+  // ready in one cycle is therefore never passed over: the turn reaches it
+  // once each waiting entry ahead of it has been handed off.
+  logic [CT_ENTRIES-1:0] turn_others;
+  logic [CT_ENTRIES-1:0] turn_next;
+  logic                  turn_holds;
+
+  assign turn_holds = |(handoff_turn & waiting & ~handoff_select);
+  assign turn_others = waiting & ~handoff_select & ~handoff_turn;
+  assign turn_next = (turn_others != '0) ? first_from(turn_others, next_of(handoff_turn)) : next_of(handoff_turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handoff_turn <= CT_ENTRIES'(1);
+    end else if (!turn_holds) begin
+      handoff_turn <= turn_next;
+    end
+  end
 
 endmodule
