@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 94000
+cells = 47000
 
 [limits]
 ir_drop_pct = 3.0
@@ -78,6 +78,10 @@ min = 2.0
 
 [[goal]]
 figure = "bench_park_intake_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_steady_park_intake_per_cycle"
 min = 1.0
 
 [[goal]]

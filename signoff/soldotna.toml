@@ -85,13 +85,20 @@ reason = "request fields held stable from before the request level rises until t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg.read_data"]
-reason = "read data held stable from before the acknowledge level rises until the next access"
+reason = "read data loaded once a request and held from before the acknowledge level rises until the request level has fallen and the next access is made"
 
 # STRUCTURE
 
 [[allow]]
 what = "unread_input"
-names = ["rsp0_data", "rsp1_data", "rsp2_data", "rsp3_data", "cfg_addr[0]", "cfg_addr[1]"]
+names = [
+  "rsp*_data[7]", "rsp*_data[8]", "rsp*_data[9]", "rsp*_data[10]", "rsp*_data[11]",
+  "rsp*_data[12]", "rsp*_data[13]", "rsp*_data[14]", "rsp*_data[15]", "rsp*_data[16]",
+  "rsp*_data[17]", "rsp*_data[18]", "rsp*_data[19]", "rsp*_data[20]", "rsp*_data[21]",
+  "rsp*_data[22]", "rsp*_data[23]", "rsp*_data[24]", "rsp*_data[25]", "rsp*_data[26]",
+  "rsp*_data[27]", "rsp*_data[28]", "rsp*_data[29]", "rsp*_data[30]", "rsp*_data[31]",
+  "cfg_addr[0]", "cfg_addr[1]",
+]
 reason = "bits 31:7 of a snoop response carry the responder's status, which the block does not read, and register addresses are word addresses, so cfg_addr[1:0] is ignored"
 
 [[allow]]
