@@ -40,6 +40,9 @@ own clock after it is first sampled low. A reset must be held low for at least f
 cycles of its clock. Every output of the core domain is 0 while ``rst_n`` is low, from
 the third cycle on. In scan shift mode (``scan_en`` high) both clocks run at 10 ns.
 
+``clk`` may be stopped low and started again. The core side keeps its state, and a
+register access that waits for it is acknowledged once ``clk`` runs again.
+
 Ports
 -----
 
@@ -252,9 +255,12 @@ Guarantees that the testbench checks:
   accepted. A core reset discards every accepted request without a release.
 - Requests to one line get their flits and their releases in acceptance order.
 - A flit for a line leaves only after every earlier request to that line has been
-  released, so at most one request a line is issued and not yet complete.
+  released, so at most one request a line is issued and not yet complete. The link
+  partner samples it at a later ``clk`` edge than the one at which the cache samples
+  that release.
 - A release is sent only for a request whose flit has left and whose expected
-  responses have all arrived.
+  responses have all arrived. The cache samples the release at a later ``clk`` edge
+  than the one at which the link partner samples the flit.
 - A link never sends a flit of a VC for which it holds no credit.
 - Requests to different lines are independent, and their relative order on links and
   on the release channel is free.
@@ -405,16 +411,22 @@ check bits are 63:56. Every read is checked.
 - A single-bit error in a codeword is corrected and counted in ``CORRECTED`` (one count
   a codeword).
 - An uncorrectable error is fatal. The flit built from the word leaves with poison
-  set and with the word's data bits as read, uncorrected, nothing in the conflict table is updated from it, ``STATUS.fatal`` is set,
-  ``UNCORRECTABLE`` counts it, and both ``reqN_ready`` stay low until ``rst_n``. After
-  a fatal error the block stops safely until ``rst_n``: it matches no snoop response
-  and starts no release or hand-off. Flits already queued or granted may still leave
-  and no flit is promised. Precisely, every snoop response sampled after the edge at
-  which the link partner samples the poisoned flit is dropped without being counted,
-  and the cache samples no release two or more cycles after that edge. (A waiter-store
-  error sets ``STATUS.fatal`` before its poisoned flit can leave, so the same bounds
-  hold for it.) The register port keeps working, so that software can read the status
-  and counters.
+  set and with the word's data bits as read, uncorrected. A poisoned flit from the
+  waiter store carries its entry's index, home socket and memory channel and the
+  entry's new generation, as any hand-off does. Nothing in the conflict table is
+  updated from the word, ``STATUS.fatal`` is set and ``UNCORRECTABLE`` counts it.
+
+  After a fatal error the block stops safely until ``rst_n``. It matches no snoop
+  response and starts no release or hand-off. Flits already queued or granted may
+  still leave, and no flit is promised. No request is accepted from the second
+  ``clk`` edge after the one at which the link partner samples the poisoned flit, or
+  earlier for a waiter-store error, until ``rst_n``. Every response sampled at or after
+  the edge at which the link partner samples a poisoned queue flit is dropped without
+  being counted. A waiter-store error stops the matching earlier, when the word is
+  read, so responses sampled before its poisoned flit leaves may be dropped uncounted
+  too. For either store, the cache samples no release two or more cycles after the
+  edge at which the partner samples the poisoned flit. The register port keeps
+  working, so that software can read the status and counters.
 - Protocol errors are responses that match nothing or would take a count below zero.
   They are dropped and counted in ``PROTOCOL_ERRORS``.
 
@@ -465,8 +477,9 @@ cleared value, so a later read covers every event from the write on.
      - ``STATUS``
      - RO
      - 
-     - 0 fatal (sticky until ``rst_n``), 1 drain in progress, 2 intake open (both
-       ports may accept)
+     - 0 fatal (sticky until ``rst_n``), 1 drain in progress, 2 intake open (the
+       intake enable is set, and neither a drain nor a fatal error closes intake).
+       Holds at lookup (region, entries, cap) do not clear bit 2.
    * - 0x010, 0x014
      - ``LINK_MASK0``, ``LINK_MASK1``
      - RW
@@ -487,7 +500,8 @@ cleared value, so a later read covers every event from the write on.
      - RW
      - 32
      - 8:0 waiters a line may have (0 to 256). A change applies to the next park. A
-       value above 256 acts as 256, the size of the waiter store.
+       value above 256 acts as 256, the size of the waiter store, and reads back as
+       written.
    * - 0x040 to 0x04C
      - ``CREDIT_LIMIT0`` to ``CREDIT_LIMIT3``
      - RW
@@ -557,35 +571,43 @@ Resets
 
 ``rst_n`` alone
    Every core unit, register and counter returns to its default, and the ``cfg_clk``
-   side keeps running. While ``rst_n`` is low no request is accepted, the core side
-   makes no register access, and credit returns and responses are dropped. An access
-   that the core side made just before ``rst_n`` fell can still be acknowledged up to
-   four ``cfg_clk`` cycles into the reset, because the acknowledge is already crossing.
-   An access whose acknowledge had not started crossing is made after the reset, so a
-   write then takes effect on the reset defaults. After
-   ``rst_n`` rises, a drain of 128 cycles follows, in which ``reqN_ready`` stays low and
-   every response and credit return is dropped without being counted, so a response
-   or credit sent before the reset can never match a new entry or overrun a partner.
-   Register accesses are served during the drain. The drain outlasts the partners'
-   longest answer, so every flit sent before the reset has had its credit returned,
-   and dropped, before a new flit can be granted; the partner needs no reset of its
-   own and sends nothing at the end of the drain. Intake stays closed after the drain
-   until software sets the intake enable in ``CONTROL``, whose default is 0: software
-   writes the credit limits and any other setting first. Once intake is enabled,
-   a request offered on a port with nothing waiting is accepted at the latest at the
-   137th ``clk`` edge after the first one at which ``rst_n`` is sampled high, or at the
-   fifth ``clk`` edge after ``cfg_ack`` of the enabling write rises, whichever is later.
-   A write that the core side made just before ``rst_n`` fell, and whose ``cfg_ack``
-   comes during the reset, is undone by the reset like any other setting, so software
-   enables intake again after each reset. A register access that was
-   waiting during the reset is served after it.
+   side keeps running. A request can still be accepted at the first three ``clk``
+   edges at which ``rst_n`` is sampled low, before the reset acts, and it is then
+   discarded with the others. None is accepted from the fourth such edge on. While
+   ``rst_n`` is low the core side makes no register access, and credit returns and
+   responses are dropped. An access that the core side made just before ``rst_n`` fell
+   can still be acknowledged up to four ``cfg_clk`` cycles into the reset, because the
+   acknowledge is already crossing. An access whose acknowledge had not started
+   crossing is made after the reset, so a write then takes effect on the reset
+   defaults.
+
+   After ``rst_n`` rises, a drain follows, in which ``reqN_ready`` stays low and every
+   response and credit return is dropped without being counted, so a response or
+   credit sent before the reset can never match a new entry or overrun a partner. A
+   response sampled up to the 128th ``clk`` edge after the first one at which ``rst_n``
+   is sampled high is dropped, and one sampled from the 129th on is served. A credit
+   return is dropped up to the 129th such edge and counted from the 130th. Register
+   accesses are served during the drain. The drain outlasts the partners' longest
+   answer, so every flit sent before the reset has had its credit returned, and
+   dropped, before a new flit can be granted. The partner needs no reset of its own
+   and sends nothing at the end of the drain.
+
+   Intake stays closed after the drain until software sets the intake enable in
+   ``CONTROL``, whose default is 0, so software writes the credit limits and any other
+   setting first. Once intake is enabled, a request offered on a port with nothing
+   waiting is accepted at the latest at the 137th ``clk`` edge after the first one at
+   which ``rst_n`` is sampled high, or at the fifth ``clk`` edge after ``cfg_ack`` of the
+   enabling write rises, whichever is later. A write that the core side made just
+   before ``rst_n`` fell, and whose ``cfg_ack`` comes during the reset, is undone by the
+   reset like any other setting, so software enables intake again after each reset. A
+   register access that was waiting during the reset is served after it.
 
 ``cfg_rst_n`` alone
    The ``cfg_clk`` side returns to idle and ``cfg_ack`` is low. The core side keeps
-   running. An access that the core side had already started completes there (a write
-   takes effect once), and the handshake returns to idle without a second access. An
-   access that starts in the first cycle after ``cfg_rst_n`` rises is served, and its
-   acknowledge can come late while the interrupted access finishes.
+   running. An access interrupted by ``cfg_rst_n`` before its ``cfg_ack`` rises is
+   made once or not at all, never twice, so software reads the register to learn
+   which. An access that starts in the first cycle after ``cfg_rst_n`` rises is
+   served, and its acknowledge can come late while the interrupted access finishes.
 
 Link partner model of the sustained workload
 --------------------------------------------
