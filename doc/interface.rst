@@ -313,7 +313,11 @@ Where requests meet
      - Either matched or dropped and counted. The outcome is free, because no
        partner can send it.
    * - Several entries complete in one cycle
-     - Two releases a cycle. The others wait, in an order that is free.
+     - Two releases a cycle. A hand-off's release takes slot 0 and leaves one slot
+       for entries without waiters. Completed entries without waiters are released in
+       round-robin order of entry index, starting after the entry last released, so
+       each is released at most ``CT_ENTRIES`` - 1 cycles later than it would be
+       alone.
    * - Two intake flits and a hand-off for one link in one cycle
      - All three are taken while the link's staging buffer has room, else the intake
        requests wait at lookup. A hand-off never waits for room, because its slot was
@@ -323,7 +327,17 @@ Where requests meet
        be reserved for the waiter.
    * - Two entries with waiters complete in one cycle
      - One hand-off read is made a cycle, so the other entry's release and hand-off
-       wait a cycle. Their order is free.
+       wait. A turn passes over the entries in index order, wrapping to entry 0, and
+       stays on a completed entry with waiters until that entry is handed off. While
+       its waiter has no slot ready, an entry whose waiter has one goes ahead. A
+       waiter has a slot ready when its VC region on its link has a free slot after
+       the slots already reserved, and the link's staging buffer could take a full
+       cycle of arrivals. A completed entry with waiters gets the turn once each
+       completed entry with waiters ahead of it in turn order, at most
+       ``CT_ENTRIES`` - 1 of them, has been handed off at the turn. It is then handed
+       off in the first cycle in which its waiter has a slot ready, unless it has gone
+       ahead earlier. While every waiter has a slot ready, it is handed off at most
+       ``CT_ENTRIES`` - 1 cycles later than it would be alone.
    * - Register write during traffic
      - See the register table for when each write takes effect.
 
@@ -573,13 +587,20 @@ Resets
    Every core unit, register and counter returns to its default, and the ``cfg_clk``
    side keeps running. A request can still be accepted at the first three ``clk``
    edges at which ``rst_n`` is sampled low, before the reset acts, and it is then
-   discarded with the others. None is accepted from the fourth such edge on. While
-   ``rst_n`` is low the core side makes no register access, and credit returns and
-   responses are dropped. An access that the core side made just before ``rst_n`` fell
-   can still be acknowledged up to four ``cfg_clk`` cycles into the reset, because the
-   acknowledge is already crossing. An access whose acknowledge had not started
-   crossing is made after the reset, so a write then takes effect on the reset
-   defaults.
+   discarded with the others. None is accepted from the fourth such edge on. The core
+   side makes no register access from the third such edge until the reset ends, and
+   credit returns and responses are dropped while ``rst_n`` is low.
+
+   A register access that the core side made before the reset acted can still be
+   acknowledged up to four ``cfg_clk`` cycles into the reset, because the acknowledge
+   is already crossing. If the reset ends before the ``cfg_clk`` side has taken that
+   acknowledge and dropped its request, the core side makes the access again after the
+   reset. A read made before the reset acted returns the value that the register held
+   when it was read, whether its ``cfg_ack`` rises during the reset or after it. A
+   write made before the reset acted is undone by the reset, and takes effect again on
+   the reset defaults if the access is made again. An access whose request reaches the
+   core side only once the reset acts is made after the reset, so a read returns the
+   value that follows the reset and a write takes effect on the reset defaults.
 
    After ``rst_n`` rises, a drain follows, in which ``reqN_ready`` stays low and every
    response and credit return is dropped without being counted, so a response or
@@ -597,10 +618,9 @@ Resets
    setting first. Once intake is enabled, a request offered on a port with nothing
    waiting is accepted at the latest at the 137th ``clk`` edge after the first one at
    which ``rst_n`` is sampled high, or at the fifth ``clk`` edge after ``cfg_ack`` of the
-   enabling write rises, whichever is later. A write that the core side made just
-   before ``rst_n`` fell, and whose ``cfg_ack`` comes during the reset, is undone by the
-   reset like any other setting, so software enables intake again after each reset. A
-   register access that was waiting during the reset is served after it.
+   enabling write rises, whichever is later. Because the reset undoes a write of
+   ``CONTROL`` that is not made again after it, software enables intake again after
+   each reset. A register access that was waiting during the reset is served after it.
 
 ``cfg_rst_n`` alone
    The ``cfg_clk`` side returns to idle and ``cfg_ack`` is low. The core side keeps

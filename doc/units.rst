@@ -25,7 +25,8 @@ Hierarchy
    * - ``u_ct``
      - ``conflict_table``
      - ``CT_ENTRIES`` entries, two lookups and two allocations a cycle, four response
-       decrements, waiter list pointers, release selection, hand-off control
+       decrements, waiter list pointers, ``release_select`` (release and hand-off
+       turns), hand-off control
    * - ``u_ws``
      - ``waiter_store``
      - ``lo`` and ``hi`` (``sram_256x64_1rw``), next-pointer and VC array, free map,
@@ -184,8 +185,11 @@ Register port
 The ``cfg_clk`` side captures ``cfg_req`` and the request fields in flops, and hands
 the request to the core side through ``sync_2ff``. It forwards a new request only
 once the synchronized acknowledge is low. The core side makes the access once for
-each rising edge of the synchronized request, holds the read data in a register, and
-answers with an acknowledge level that returns through ``sync_2ff``.
+each rising edge of the synchronized request and answers with an acknowledge level
+that returns through ``sync_2ff``. The read data register has no reset. It is loaded
+once a request, never while ``rst_n`` is low, and holds its value until the
+synchronized request falls, so a read made just before a core reset returns the value
+read then, even when the access is made again after the reset.
 
 Core pipeline
 -------------
