@@ -76,13 +76,18 @@ the testbench's, named as the bench selects them, and model cases are in
        reserved before the waiter read starts, ahead of intake.
      - ``credits`` (region full when a hand-off arrives)
    * - R6
-     - Every parked request is written and read once through one single-port pair,
-       so the steady rate while both ports park is 0.5 a cycle, and one hot line
-       reaches the cap long before the store fills.
-     - medium
-     - "One a cycle while both park" is a burst rate, measured over enough hot lines
-       to stay under the cap. The steady rate of 0.5 is stated and recorded.
-     - ``workload`` (``park_intake_per_cycle``, ``steady_park_intake_per_cycle``)
+     - Both ports offer requests that park for longer than the store can absorb.
+       Every parked request is written and read once through one single-port pair,
+       and a hand-off read takes the port ahead of a park write, so at most one
+       request parks every two cycles against the required one a cycle. One hot line
+       also reaches the cap long before the store fills.
+     - high
+     - None, and the requirement is missed. One park a cycle, sustained, needs two
+       store accesses a cycle, which the two single-port 256x64 macros do not give.
+       The burst of one a cycle is met, measured over enough hot lines to stay under
+       the cap.
+     - ``workload`` (``park_intake_per_cycle`` for the burst,
+       ``steady_park_intake_per_cycle`` for the miss)
    * - R7
      - A double-bit error in a queue word corrupts the entry index, so another entry
        is marked issued and released early and the real one leaks. In a waiter word

@@ -365,9 +365,14 @@ No other condition holds a request: one for which none of these holds makes its
 lookup, and takes its entry or parks, at the first edge after it enters the lookup
 register. A request that waits never blocks a later request to another line on the
 other port.
-The waiter store holds 256 parked requests. Each parked request is written once and
-read once through one port, so while both ports park, the burst intake is one request
-a cycle and the steady rate is one every two cycles.
+
+The waiter store holds 256 parked requests in one single-port memory pair. Every
+parked request is written into it once and read from it once, and a hand-off read
+takes the port ahead of a park write, so parks and hand-offs share one access a
+cycle. While both ports offer requests that park, one request a cycle is accepted in
+a burst, for as long as no hand-off is read and the store and its write buffer have
+room. Sustained, at most one request parks every two cycles. The requirement of one
+request a cycle, sustained, while both requests park is therefore not met.
 
 Link queues and credits
 -----------------------
@@ -663,7 +668,7 @@ acceptance in the window to the last.
      - 1.0
    * - ``FIGURE steady_park_intake_per_cycle X``
      - both ports parking for several times the store's size
-     - recorded, 0.5 expected
+     - 1.0, not met (see Admission)
 
 The latency run prints ``FIGURE release_loop_cycles N`` and ``FIGURE
 empty_issue_cycles N``, the worst over uncontended probes, with targets 7 and 6.
