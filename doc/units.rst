@@ -188,8 +188,7 @@ once the synchronized acknowledge is low. The core side makes the access once fo
 each rising edge of the synchronized request and answers with an acknowledge level
 that returns through ``sync_2ff``. The read data register has no reset. It is loaded
 once a request, never while ``rst_n`` is low, and holds its value until the
-synchronized request falls, so a read made just before a core reset returns the value
-read then, even when the access is made again after the reset.
+synchronized request falls, also when a core reset makes the access again.
 
 Core pipeline
 -------------
