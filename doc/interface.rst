@@ -329,15 +329,19 @@ Where requests meet
      - One hand-off read is made a cycle, so the other entry's release and hand-off
        wait. A turn passes over the entries in index order, wrapping to entry 0, and
        stays on a completed entry with waiters until that entry is handed off. While
-       its waiter has no slot ready, an entry whose waiter has one goes ahead. A
-       waiter has a slot ready when its VC region on its link has a free slot after
-       the slots already reserved, and the link's staging buffer could take a full
-       cycle of arrivals. A completed entry with waiters gets the turn once each
+       its waiter has no slot ready, entries whose waiters have one go ahead, in
+       round-robin order of entry index from the entry after the last one handed
+       off. A waiter has a slot ready when its VC region on its link has a free slot
+       after the slots already reserved, and the link's staging buffer could take a
+       full cycle of arrivals. A completed entry with waiters gets the turn once each
        completed entry with waiters ahead of it in turn order, at most
-       ``CT_ENTRIES`` - 1 of them, has been handed off at the turn. It is then handed
-       off in the first cycle in which its waiter has a slot ready, unless it has gone
-       ahead earlier. While every waiter has a slot ready, it is handed off at most
-       ``CT_ENTRIES`` - 1 cycles later than it would be alone.
+       ``CT_ENTRIES`` - 1 of them, has been handed off. It is then handed off in the
+       first cycle in which its waiter has a slot ready, unless it has gone ahead
+       earlier. While every waiter has a slot ready, it is handed off at most
+       ``CT_ENTRIES`` - 1 cycles later than it would be alone. An entry whose waiter
+       can get no slot (its VC's credit limit is 0 and its region is full) keeps the
+       turn until the limit is raised, and the others are then handed off in the
+       round-robin order alone.
    * - Register write during traffic
      - See the register table for when each write takes effect.
 
@@ -596,14 +600,11 @@ Resets
    side makes no register access from the third such edge until the reset ends, and
    credit returns and responses are dropped while ``rst_n`` is low.
 
-   A register access that the core side made before the reset acted can still be
-   acknowledged up to four ``cfg_clk`` cycles into the reset, because the acknowledge
-   is already crossing. If the reset ends before the ``cfg_clk`` side has taken that
-   acknowledge and dropped its request, the core side makes the access again after the
-   reset. A read made before the reset acted returns the value that the register held
-   when it was read, whether its ``cfg_ack`` rises during the reset or after it. A
-   write made before the reset acted is undone by the reset, and takes effect again on
-   the reset defaults if the access is made again. An access whose request reaches the
+   A register access that the core side made before the reset acted is not made
+   again. Its acknowledge can still come during the reset or after it, because the
+   core side keeps its acknowledge up until it has seen the request fall. A read made
+   before the reset acted returns the value that the register held when it was read,
+   and a write made then is undone by the reset. An access whose request reaches the
    core side only once the reset acts is made after the reset, so a read returns the
    value that follows the reset and a write takes effect on the reset defaults.
 
@@ -623,9 +624,9 @@ Resets
    setting first. Once intake is enabled, a request offered on a port with nothing
    waiting is accepted at the latest at the 137th ``clk`` edge after the first one at
    which ``rst_n`` is sampled high, or at the fifth ``clk`` edge after ``cfg_ack`` of the
-   enabling write rises, whichever is later. Because the reset undoes a write of
-   ``CONTROL`` that is not made again after it, software enables intake again after
-   each reset. A register access that was waiting during the reset is served after it.
+   enabling write rises, whichever is later. Because the reset undoes every write
+   made before it, software enables intake again after each reset. A register access
+   that was waiting during the reset is served after it.
 
 ``cfg_rst_n`` alone
    The ``cfg_clk`` side returns to idle and ``cfg_ack`` is low. The core side keeps

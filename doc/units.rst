@@ -185,10 +185,11 @@ Register port
 The ``cfg_clk`` side captures ``cfg_req`` and the request fields in flops, and hands
 the request to the core side through ``sync_2ff``. It forwards a new request only
 once the synchronized acknowledge is low. The core side makes the access once for
-each rising edge of the synchronized request and answers with an acknowledge level
-that returns through ``sync_2ff``. The read data register has no reset. It is loaded
-once a request, never while ``rst_n`` is low, and holds its value until the
-synchronized request falls, also when a core reset makes the access again.
+each rising edge of the synchronized request, never while ``rst_n`` is low, loads the
+read data register (which has no reset) and answers with an acknowledge level that
+returns through ``sync_2ff``. The acknowledge level and the flag of the request seen
+are kept through a core reset, and the acknowledge falls only once the request has, so
+an access made before a core reset is not made again after it.
 
 Core pipeline
 -------------

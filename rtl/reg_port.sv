@@ -100,22 +100,30 @@ module reg_port #(
     .q   (request_sync)
   );
 
-  // One access for each rising edge of the synchronized request. Both flops
-  // reset with rst_n, so a request still high after a reset is served again.
-  assign access = request_sync && !request_seen;
+  // One access for each rising edge of the synchronized request, made only
+  // with rst_n high. During a core reset the request seen can fall but never
+  // rise, so a request that arrives in the reset is served after it and one
+  // served before it is not served again. It is kept only while its
+  // acknowledge is up, which clears the mismatch that a scan load can leave.
+  assign access = request_sync && !request_seen && rst_n;
   assign write_strobe = access && held_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_seen <= 1'b0;
-      acknowledge_level <= 1'b0;
+      request_seen <= request_seen && request_sync && acknowledge_level;
     end else begin
       request_seen <= request_sync;
-      if (access) begin
-        acknowledge_level <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge_level <= 1'b0;
-      end
+    end
+  end
+
+  // The acknowledge level has no core reset. It falls only once the request
+  // has fallen, so the cfg_clk side starts no new request before the core
+  // side has seen the last one end, even across a core reset.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      acknowledge_level <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge_level <= 1'b0;
     end
   end
 
@@ -336,26 +344,11 @@ module reg_port #(
     end
   end
 
-  // The read data has no reset. An access made just before rst_n falls can
-  // still be answered on the register clock side, and it must see the value
-  // that was read, not a cleared one. The data are loaded once a request,
-  // never while rst_n is low, and held until the synchronized request falls,
-  // so an access made again after a short reset keeps them too.
-  logic read_load;
-  logic read_held;
-
-  assign read_load = access && rst_n && !read_held;
-
+  // The read data has no reset. An access made just before the core reset
+  // acts can still be answered on the register clock side, and it must see
+  // the value that was read, not a cleared one.
   always_ff @(posedge clk) begin
-    if (!request_sync) begin
-      read_held <= 1'b0;
-    end else if (read_load) begin
-      read_held <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_load) begin
+    if (access) begin
       read_data <= read_value;
     end
   end

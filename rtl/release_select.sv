@@ -49,14 +49,19 @@ module release_select
   logic [CT_ENTRIES-1:0] free_candidates;
   logic [CT_ENTRIES-1:0] free_first;
   logic [CT_ENTRIES-1:0] free_second;
-  logic [CT_ENTRIES-1:0] handoff_turn;
   logic [CT_ENTRIES-1:0] free_turn;
+  logic [CT_ENTRIES-1:0] handoff_turn;
+  logic [CT_ENTRIES-1:0] ahead_turn;
+  logic [CT_ENTRIES-1:0] turn_ready;
 
   assign waiting = pending & has_waiters;
   assign handoff_candidates = waiting & slot_ready;
   assign free_candidates = pending & ~has_waiters;
 
-  assign handoff_select = first_from(handoff_candidates, handoff_turn);
+  // The entry at the hand-off turn goes first once its slot is ready. Until
+  // then the others go ahead in round-robin order of their own.
+  assign turn_ready = handoff_turn & handoff_candidates;
+  assign handoff_select = (turn_ready != '0) ? turn_ready : first_from(handoff_candidates, ahead_turn);
   assign handoff_valid = |handoff_candidates;
   assign free_first = first_from(free_candidates, free_turn);
   assign free_second = first_from(free_candidates & ~free_first, free_turn);
@@ -82,17 +87,17 @@ module release_select
     end
   end
 
-  // HAND-OFF TURN
-  // The turn stays on a waiting entry until that entry is handed off, while
-  // entries whose slots are ready go ahead of it. An entry whose slot is not
-  // ready in one cycle is therefore never passed over: the turn reaches it
-  // once each waiting entry ahead of it has been handed off.
+  // HAND-OFF TURNS
+  // The turn stays on a waiting entry until that entry is handed off, so an
+  // entry whose slot is not ready in one cycle is never passed over. It then
+  // moves to the next waiting entry in index order. The turn of the entries
+  // that go ahead moves past the last one handed off.
   logic [CT_ENTRIES-1:0] turn_others;
   logic [CT_ENTRIES-1:0] turn_next;
   logic                  turn_holds;
 
-  assign turn_holds = |(handoff_turn & waiting & ~handoff_select);
-  assign turn_others = waiting & ~handoff_select & ~handoff_turn;
+  assign turn_holds = |(handoff_turn & waiting & ~slot_ready);
+  assign turn_others = waiting & ~handoff_turn;
   assign turn_next = (turn_others != '0) ? first_from(turn_others, next_of(handoff_turn)) : next_of(handoff_turn);
 
   always_ff @(posedge clk) begin
@@ -100,6 +105,14 @@ module release_select
       handoff_turn <= CT_ENTRIES'(1);
     end else if (!turn_holds) begin
       handoff_turn <= turn_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_turn <= CT_ENTRIES'(1);
+    end else if (handoff_valid) begin
+      ahead_turn <= next_of(handoff_select);
     end
   end
 

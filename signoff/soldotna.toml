@@ -85,7 +85,7 @@ reason = "request fields held stable from before the request level rises until t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg.read_data"]
-reason = "read data loaded once a request and held from before the acknowledge level rises until the request level has fallen and the next access is made"
+reason = "read data loaded at each access and held from before the acknowledge level rises until the next access, which waits until that acknowledge has fallen"
 
 # STRUCTURE
 
