@@ -25,6 +25,150 @@
       for (int k = 0; k < request.count; k++) respond(request, k % RESPONSE_CHANNELS, sample_edge + k / RESPONSE_CHANNELS);
     endfunction
 
+    // A RELEASE BESIDE A FULL STREAM
+    // Twenty held lines take the low entries and the target line the next one. Once the
+    // twenty are released, port 0 sends new lines to links 0 and 2 and port 1 to links 1
+    // and 3, every cycle, so that two entries complete in every cycle. The target must be
+    // released within CT_ENTRIES - 1 cycles of the time that it takes alone.
+    task release_beside_stream();
+      bit [45:0] line;
+      request_record single;
+      request_record target;
+      request_record held[$];
+      request_record stream[$];
+      longint response_edge;
+      int alone_cycles;
+      int bound;
+
+      open_line(1, 0, 1, line, single);
+      response_edge = cycle + 4;
+      respond(single, 0, response_edge);
+      wait_released(single);
+      alone_cycles = int'(single.release_cycle - response_edge);
+      partner.automatic_responses(line);
+      wait_quiescent();
+
+      for (int k = 0; k < 20; k++) begin
+        line = address_for_link(k % LINKS);
+        partner.manual_responses(line);
+        held.push_back(new_request(line, k % VCS, 1));
+        send(k % 2, held[k]);
+      end
+      foreach (held[k]) wait_issued(held[k]);
+      open_line(1, 0, 1, line, target);
+      foreach (held[k]) respond(held[k], k % RESPONSE_CHANNELS, cycle + 4 + k / RESPONSE_CHANNELS);
+      foreach (held[k]) wait_released(held[k]);
+
+      for (int k = 0; k < 240; k++) begin
+        stream.push_back(new_request(address_for_link(2 * ((k / 2) % 2) + k % 2), k % VCS, 0));
+        send(k % 2, stream[k]);
+      end
+      response_edge = cycle + 40;
+      respond(target, 0, response_edge);
+      bound = alone_cycles + model.ct_entries - 1;
+      wait_until_cycle(response_edge + bound);
+      if (pending[0].size() == 0 || pending[1].size() == 0) fail("bench stream ended before the release bound");
+      if (!target.released) begin
+        fail($sformatf("tag %0d (entry %0d) not released %0d cycles after its last response beside a full stream, %0d alone",
+                       target.tag, target.index, bound, alone_cycles));
+      end
+      if (trace && target.released) begin
+        $display("trace %0d release beside a stream after %0d cycles, %0d alone", cycle, target.release_cycle - response_edge,
+                 alone_cycles);
+      end
+      wait_quiescent();
+      partner.automatic_responses(line);
+      foreach (held[k]) partner.automatic_responses(held[k].address);
+    endtask
+
+    // A HAND-OFF BESIDE SIX HOT LINES
+    // Seven lines are opened on links 0 to 2, and the one on the highest entry is the
+    // target, so that every hot entry is below it. One request parks behind the target and
+    // 24 behind each hot line, enough for a hand-off every cycle until the check is
+    // decided. Both ports offer the hot lines in turn every cycle from then on. The partner
+    // returns each credit one cycle after its flit. Once the target completes, its waiter
+    // must leave before any hot line has been handed off three times, once while the turn
+    // passes it and once more for a hand-off already under way.
+    task handoff_beside_hot_lines();
+      bit [45:0] hot[$];
+      bit [45:0] line;
+      request_record heads[$];
+      request_record parked[$];
+      request_record target;
+      request_record waiter;
+      longint response_edge;
+      longint third_edge;
+      int third_line;
+      int highest;
+      int leave_delay = partner.leave_delay;
+
+      model.park_floor_check = 1'b0;
+      model.handoff_check = 1'b0;
+      reg_write(REG_WAITER_CAP, WAITER_SLOTS);
+      partner.leave_delay = 1;
+      for (int h = 0; h < 7; h++) begin
+        hot.push_back(address_for_link(h % 3));
+        partner.manual_responses(hot[h]);
+        heads.push_back(new_request(hot[h], h % VCS, 1));
+        send(h % 2, heads[h]);
+      end
+      foreach (heads[h]) wait_issued(heads[h]);
+      highest = 0;
+      foreach (heads[h]) if (heads[h].index > heads[highest].index) highest = h;
+      target = heads[highest];
+      line = hot[highest];
+      heads.delete(highest);
+      hot.delete(highest);
+      waiter = new_request(line, 1, 0);
+      send(1, waiter);
+      for (int k = 0; k < 144; k++) begin
+        parked.push_back(new_request(hot[k % 6], k % VCS, 0));
+        send(k % 2, parked[k]);
+      end
+      wait_all_accepted();
+      wait_cycles(20);
+
+      for (int k = 0; k < 120; k++) send(k % 2, new_request(hot[k % 6], k % VCS, 0));
+      foreach (heads[h]) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
+      response_edge = cycle + 24;
+      respond(target, 0, response_edge);
+
+      // Third hand-off of a hot line after the target's last response
+      third_edge = 0;
+      third_line = 0;
+      for (int h = 0; h < 6; h++) begin
+        int count = 0;
+        for (int k = h; k < parked.size(); k += 6) begin
+          wait_issued(parked[k], 200);
+          if (parked[k].flit_cycle > response_edge) count++;
+          if (count == 3) begin
+            if (third_edge == 0 || parked[k].flit_cycle < third_edge) begin
+              third_edge = parked[k].flit_cycle;
+              third_line = h;
+            end
+            break;
+          end
+        end
+      end
+      if (trace && waiter.issued) begin
+        $display("trace %0d hand-off beside hot lines: waiter flit %0d cycles after the last response, third hot hand-off %0d",
+                 cycle, waiter.flit_cycle - response_edge, third_edge - response_edge);
+      end
+      if (third_edge == 0) begin
+        fail("bench hot lines ran dry before the hand-off check");
+      end else if (!waiter.issued || waiter.flit_cycle >= third_edge) begin
+        fail($sformatf("waiter of tag %0d (entry %0d) not issued before hot line %0d's third hand-off, %0d cycles after the last response",
+                       target.tag, target.index, third_line, third_edge - response_edge));
+      end
+      wait_quiescent();
+      partner.leave_delay = leave_delay;
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+      partner.automatic_responses(line);
+      foreach (hot[h]) partner.automatic_responses(hot[h]);
+      model.park_floor_check = 1'b1;
+      model.handoff_check = 1'b1;
+    endtask
+
     task test_order();
       bit [45:0] line;
       bit [45:0] hot[$];
@@ -326,5 +470,7 @@
       end
 
       wait_quiescent();
+      release_beside_stream();
+      handoff_beside_hot_lines();
       check_quiet_registers("at the end of the order run");
     endtask
