@@ -284,6 +284,36 @@
       expect_shadow("at the end of the register run");
     endtask
 
+    // A READ RACING A CORE RESET
+    // The request is taken at the second cfg_clk edge after cfg_req rises, and the core
+    // side reads the register at the third clk edge after that. rst_n is first sampled
+    // low a given number of clk edges later, by which time the acknowledge has started
+    // crossing. The read must return the value that the register held, whether cfg_ack
+    // rises during the reset or after it.
+    task read_racing_reset(bit [15:0] address, bit [31:0] value, int delay, int length, output bit acknowledged_in_reset);
+      bit [31:0] read_value;
+      longint read_edge;
+      longint low_edge;
+
+      reg_write(address, value);
+      repeat (2) @(negedge cfg_clk);
+      fork
+        reg_access(1'b0, address, '0, read_value, 1'b1);
+        begin
+          repeat (2) @(posedge cfg_clk);
+          read_edge = cycle + 3;
+          low_edge = read_edge + delay;
+          wait_until_cycle(low_edge - 2);
+          core_reset(length);
+        end
+      join
+      acknowledged_in_reset = acknowledge_edge < low_edge + length;
+      if (read_value !== value) begin
+        fail($sformatf("read of %h returned %h, expected %h: rst_n low %0d cycles after the read for %0d cycles, cfg_ack %0d cycles after rst_n fell",
+                       address, read_value, value, delay, length, acknowledge_edge - low_edge));
+      end
+    endtask
+
     // CORE RESET ALONE
     task test_core_reset();
       request_record batch[$];
@@ -472,6 +502,23 @@
       expect_shadow("after a long rst_n");
       wait_quiescent();
       check_quiet_registers("after a long rst_n");
+
+      // Reads made shortly before rst_n falls, with long and short resets.
+      begin
+        int in_reset = 0;
+        int lengths[2] = '{48, 4};
+        foreach (lengths[n]) begin
+          for (int delay = 10; delay <= 16; delay += 2) begin
+            bit acknowledged;
+            if (delay % 4 == 2) read_racing_reset(REG_WAITER_CAP, 32'hB4, delay, lengths[n], acknowledged);
+            else read_racing_reset(REG_CREDIT_LIMIT0 + 16'(4 * 2), 32'h00D3_D18C, delay, lengths[n], acknowledged);
+            in_reset += acknowledged;
+          end
+        end
+        if (in_reset == 0 || in_reset == 8) fail($sformatf("bench reads racing rst_n: %0d of 8 acknowledged during the reset", in_reset));
+        reg_write(REG_CREDIT_LIMIT0 + 16'(4 * 2), DEFAULT_CREDIT_LIMIT);
+        enable_intake();
+      end
 
       // Mid-traffic reset with responses as late as the partner's longest.
       model.park_floor_check = 1'b0;
