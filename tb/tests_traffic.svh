@@ -1,3 +1,169 @@
+    // STEADY PARKING
+    // Both ports offer requests to twelve hot lines every cycle, each to the line with the
+    // fewest outstanding requests. Every request expects one snoop response, which the
+    // bench sends only while more than half of the store holds waiters, so that the store
+    // neither fills nor empties while the window lasts.
+    localparam int STEADY_LINES = 12;
+    localparam int STEADY_LEVEL = WAITER_SLOTS / 2;
+    localparam int STEADY_PARKS = 4 * WAITER_SLOTS;
+
+    bit [45:0] steady_lines[$];
+    request_record steady_sent[$];
+    bit steady_feeding;
+    bit steady_answering;
+    bit steady_answer_all;
+    bit steady_answered[int];
+
+    function int line_outstanding(bit [45:0] line);
+      return model.line_queue.exists(line) ? model.line_queue[line].size() : 0;
+    endfunction
+
+    function int steady_stored();
+      int stored = 0;
+      foreach (steady_lines[h]) begin
+        int size = line_outstanding(steady_lines[h]);
+        if (size > 1) stored += size - 1;
+      end
+      return stored;
+    endfunction
+
+    task steady_feed();
+      while (steady_feeding) begin
+        for (int p = 0; p < 2; p++) begin
+          while (pending[p].size() < 2) begin
+            int best = 0;
+            int best_size = 1 << 30;
+            foreach (steady_lines[h]) begin
+              int size = line_outstanding(steady_lines[h]);
+              for (int q = 0; q < 2; q++) foreach (pending[q][k]) size += (pending[q][k].address == steady_lines[h]);
+              if (size < best_size) begin
+                best = h;
+                best_size = size;
+              end
+            end
+            steady_sent.push_back(new_request(steady_lines[best], random_vc(), 1));
+            send(p, steady_sent[$]);
+          end
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    task steady_answer();
+      while (steady_answering) begin
+        if (steady_answer_all || steady_stored() > STEADY_LEVEL) begin
+          foreach (steady_lines[h]) begin
+            if (line_outstanding(steady_lines[h]) > 0) begin
+              request_record head = model.line_queue[steady_lines[h]][0];
+              if (head.issued && head.responses_left > 0 && !steady_answered.exists(head.id)) begin
+                steady_answered[head.id] = 1'b1;
+                void'(partner.schedule(response_word(6'(head.index), head.generation, 25'($urandom)), cycle + 2, cycle + 2));
+              end
+            end
+          end
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    task steady_parking(output real rate);
+      request_record leaders[$];
+      longint window_start;
+      longint window_end;
+      longint first;
+      longint last;
+      int window_count;
+      int least_outstanding;
+      int most_outstanding;
+      int most_stored;
+      int fewest_stored;
+
+      reg_write(REG_WAITER_CAP, WAITER_SLOTS);
+      reg_write(REG_PARKED, 0);
+      steady_lines.delete();
+      steady_sent.delete();
+      steady_answered.delete();
+      for (int h = 0; h < STEADY_LINES; h++) begin
+        steady_lines.push_back(address_for_link(h % LINKS));
+        partner.manual_responses(steady_lines[h]);
+        leaders.push_back(new_request(steady_lines[h], random_vc(), 1));
+        send(h % 2, leaders[h]);
+      end
+      foreach (leaders[h]) wait_issued(leaders[h]);
+
+      steady_feeding = 1'b1;
+      steady_answering = 1'b1;
+      steady_answer_all = 1'b0;
+      fork
+        steady_feed();
+        steady_answer();
+      join_none
+      wait_cycles(250);
+
+      // WINDOW
+      window_start = cycle + 1;
+      window_count = 0;
+      least_outstanding = 1 << 30;
+      most_outstanding = 0;
+      most_stored = 0;
+      fewest_stored = 1 << 30;
+      while (window_count < STEADY_PARKS) begin
+        int stored;
+        @(negedge clk);
+        stored = steady_stored();
+        if (stored > most_stored) most_stored = stored;
+        if (stored < fewest_stored) fewest_stored = stored;
+        foreach (steady_lines[h]) begin
+          int size = line_outstanding(steady_lines[h]);
+          if (size < least_outstanding) least_outstanding = size;
+          if (size > most_outstanding) most_outstanding = size;
+        end
+        window_count = 0;
+        foreach (steady_sent[k]) window_count += (steady_sent[k].accepted && steady_sent[k].accept_cycle >= window_start);
+        if (cycle > window_start + 8 * STEADY_PARKS) begin
+          fail($sformatf("steady parking: %0d requests accepted in %0d cycles", window_count, cycle - window_start));
+          break;
+        end
+      end
+      window_end = cycle;
+      steady_feeding = 1'b0;
+
+      // Every request of the window went to a line in flight.
+      first = window_end;
+      last = window_start;
+      window_count = 0;
+      foreach (steady_sent[k]) begin
+        if (steady_sent[k].accepted && steady_sent[k].accept_cycle >= window_start && steady_sent[k].accept_cycle <= window_end) begin
+          if (steady_sent[k].predecessor == null) fail($sformatf("steady parking: tag %0d accepted with its line idle", steady_sent[k].tag));
+          if (steady_sent[k].accept_cycle < first) first = steady_sent[k].accept_cycle;
+          if (steady_sent[k].accept_cycle > last) last = steady_sent[k].accept_cycle;
+          window_count++;
+        end
+      end
+      rate = real'(window_count) / real'(last - first + 1);
+      $display("steady window edges %0d to %0d: %0d requests, %0d to %0d outstanding a line, %0d to %0d waiters",
+               first, last, window_count, least_outstanding, most_outstanding, fewest_stored, most_stored);
+
+      // WINDOW CONDITIONS
+      if (least_outstanding < 2) fail($sformatf("steady parking: a line fell to %0d outstanding requests", least_outstanding));
+      if (most_outstanding - 1 >= int'(shadow[REG_WAITER_CAP])) begin
+        fail($sformatf("steady parking: a line reached %0d waiters, the cap", most_outstanding - 1));
+      end
+      if (most_stored >= WAITER_SLOTS) fail($sformatf("steady parking: %0d waiters, the store is full", most_stored));
+      if (window_count < STEADY_PARKS) fail($sformatf("steady parking: only %0d requests in the window", window_count));
+
+      // Every request accepted behind another has parked, the lines still held.
+      wait_all_accepted();
+      wait_cycles(20);
+      reg_expect(REG_PARKED, 32'(model.parked_max), "PARKED after steady parking");
+
+      steady_answer_all = 1'b1;
+      wait_quiescent();
+      steady_answering = 1'b0;
+      foreach (steady_lines[h]) partner.automatic_responses(steady_lines[h]);
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+    endtask
+
     // WORKLOAD
     task test_workload();
       request_record batch[$];
@@ -40,14 +206,10 @@
       foreach (hot[h]) partner.release_responses(hot[h]);
       wait_quiescent();
 
-      // Steady parking over eight hot lines, several times the store's size.
+      // Steady parking
       model.park_floor_check = 1'b0;
       model.handoff_check = 1'b0;
-      hot.delete();
-      for (int h = 0; h < 8; h++) hot.push_back(address_for_link(h % LINKS));
-      batch.delete();
-      for (int k = 0; k < 1200; k++) batch.push_back(new_request(hot[k % 8], random_vc(), partner_count()));
-      measure_intake(batch, steady_rate);
+      steady_parking(steady_rate);
       wait_quiescent();
       check_quiet_registers("at the end of the workload");
 
