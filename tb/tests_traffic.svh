@@ -35,7 +35,9 @@
             int best_size = 1 << 30;
             foreach (steady_lines[h]) begin
               int size = line_outstanding(steady_lines[h]);
-              for (int q = 0; q < 2; q++) foreach (pending[q][k]) size += (pending[q][k].address == steady_lines[h]);
+              for (int q = 0; q < 2; q++) begin
+                for (int k = 0; k < pending[q].size(); k++) size += (pending[q][k].address == steady_lines[h]);
+              end
               if (size < best_size) begin
                 best = h;
                 best_size = size;
