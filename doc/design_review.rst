@@ -17,7 +17,11 @@ the plan, by a reviewer with no part in them, on the layouts of runs
 ``gates_planned``, ``regions_removed``, ``global_bars_kept``, ``hold_margins`` and
 ``leaf_sinks`` (run record "Clock structure for release 1.2"). The released layout
 ``route_balanced`` came after the reading and takes its fixes, and the reviewer did
-not read it. Each was run on the design as it then stood. Runs are
+not read it. Rows X1 to X4 come from a reading of the first release 1.3
+RTL change (round-robin release, a hand-off turn, and register read data held by a
+load flag) against the requirements, the plan and the interface note, by a reviewer
+with no part in it, with unit simulations of ``release_select`` and ``reg_port``. The
+RTL that the release 1.3 layout is built from takes its fixes. Each was run on the design as it then stood. Runs are
 the testbench's, named as the bench selects them, and model cases are in
 ``tests/cases``.
 
@@ -477,6 +481,44 @@ the testbench's, named as the bench selects them, and model cases are in
      - The plan and the run record "Clock structure for release 1.2" give the
        figures of ``route_balanced``.
      - none
+   * - X1
+     - A core reset cleared the acknowledge level before the core side had seen the
+       request of a finished read fall. With ``clk`` stopped at that moment, the
+       ``cfg_clk`` side started the next read, the load flag was never cleared, and
+       the read of ``LINK_MASK0`` returned the value of the read before it.
+     - medium
+     - The acknowledge level and the flag of the request seen are kept through a core
+       reset, and the acknowledge falls only once the request has. The next request
+       cannot start before the core side has seen the last one end, and every access
+       is made once and loads the read data, so the load flag is gone.
+     - ``core_reset`` (reads racing ``rst_n``); the stopped-clock case was run in the
+       unit simulation only
+   * - X2
+     - After a scan load and a return with ``rst_n`` alone, a read left in flight
+       with the load flag set returned the shifted read data.
+     - low
+     - No load flag. The request seen is kept through the reset only while its
+       acknowledge is up, so a scan state with the request seen and no acknowledge
+       makes the access after the reset.
+     - unit simulation; ``mode_change`` returns with a write in flight, not a read
+   * - X3
+     - The turn register was updated from the selection, and the round-robin search
+       lengthened the path from ``slot_ready`` to the hand-off select, by 176 ps in a
+       synthesis of ``release_select`` alone.
+     - medium (estimate)
+     - The turn update no longer depends on the selection. The release 1.3 layout is
+       timed in full.
+     - sign-off timing of release 1.3
+   * - X4
+     - With the turn held on an entry whose waiter never gets a slot (a credit limit
+       of 0 and a full region), the entries that went ahead were chosen by fixed
+       priority from that entry, and entries far from it waited over 900 cycles in a
+       unit simulation.
+     - low
+     - Entries that go ahead take their own round-robin turn. The interface note
+       states the blocked case. The same unit simulation then hands off the far entry
+       after 9 cycles.
+     - unit simulation; ``order`` checks the bounds with every slot able to free
 
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change

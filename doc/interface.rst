@@ -601,8 +601,9 @@ Resets
    credit returns and responses are dropped while ``rst_n`` is low.
 
    A register access that the core side made before the reset acted is not made
-   again. Its acknowledge can still come during the reset or after it, because the
-   core side keeps its acknowledge up until it has seen the request fall. A read made
+   again. Its ``cfg_ack`` can still rise up to four ``cfg_clk`` cycles after the access,
+   during the reset or after a short one, because the core side keeps its acknowledge
+   up until it has seen the request fall. A read made
    before the reset acted returns the value that the register held when it was read,
    and a write made then is undone by the reset. An access whose request reaches the
    core side only once the reset acts is made after the reset, so a read returns the
