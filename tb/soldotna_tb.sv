@@ -9,12 +9,16 @@ module soldotna_tb;
   real cfg_phase_ns;
   logic clk;
   logic cfg_clk;
+  bit clock_stopped = 1'b0;  // holds clk low from its next falling edge
 
   initial begin
     period_ns = 1.25;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clock_stopped) clk = ~clk;
+    end
   end
 
   // The register clock runs a little slow, so that its edges drift across the core

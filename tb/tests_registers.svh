@@ -314,6 +314,53 @@
       end
     endtask
 
+    // A READ ACROSS A RESET WITH CLK STOPPED
+    // Read A is made by the core side, and rst_n is sampled low ten edges later. clk is
+    // held low from the edge after the reset acts, before the core side can see A's
+    // request fall, so A is acknowledged while clk is stopped. Read B starts with clk
+    // still stopped and reaches the core side only after the reset, so it must return
+    // the reset value and not A's data.
+    task read_across_stopped_clock();
+      bit [31:0] first_value;
+      bit [31:0] second_value;
+      longint read_edge;
+      longint low_edge;
+
+      reg_write(REG_WAITER_CAP, 5);
+      reg_expect(REG_WAITER_CAP, 5, "WAITER_CAP before a reset with clk stopped");
+      repeat (2) @(negedge cfg_clk);
+      fork
+        reg_access(1'b0, REG_WAITER_CAP, '0, first_value, 1'b1);
+        begin
+          repeat (2) @(posedge cfg_clk);
+          read_edge = cycle + 3;
+          low_edge = read_edge + 10;
+          wait_until_cycle(low_edge - 1);
+          rst_n = 1'b0;
+          wait_until_cycle(low_edge + 3);
+          clock_stopped = 1'b1;
+        end
+      join
+      if (acknowledge_edge < low_edge + 3) fail("bench read acknowledged before clk stopped");
+      if (first_value !== 5) fail($sformatf("WAITER_CAP read before the reset returned %h, expected 5", first_value));
+
+      fork
+        reg_access(1'b0, REG_LINK_MASK0, '0, second_value);
+        begin
+          repeat (24) @(posedge cfg_clk);
+          clock_stopped = 1'b0;
+          wait_cycles(8);
+          rst_n = 1'b1;
+        end
+      join
+      if (second_value !== DEFAULT_MASKS.link[0]) begin
+        fail($sformatf("LINK_MASK0 read started with clk stopped in rst_n returned %h, expected %h", second_value,
+                       DEFAULT_MASKS.link[0]));
+      end
+      reg_expect(REG_WAITER_CAP, DEFAULT_WAITER_CAP, "WAITER_CAP after a reset with clk stopped");
+      enable_intake();
+    endtask
+
     // CORE RESET ALONE
     task test_core_reset();
       request_record batch[$];
@@ -519,6 +566,7 @@
         reg_write(REG_CREDIT_LIMIT0 + 16'(4 * 2), DEFAULT_CREDIT_LIMIT);
         enable_intake();
       end
+      read_across_stopped_clock();
 
       // Mid-traffic reset with responses as late as the partner's longest.
       model.park_floor_check = 1'b0;
