@@ -98,6 +98,129 @@
       foreach (extra[k]) wait_released(extra[k]);
     endtask
 
+    // A HAND-OFF BESIDE AN ENTRY THAT CAN GET NO SLOT
+    // Link 3's VC 0 region is cut to two flits, which a limit of 0 keeps there, so the entry
+    // whose waiter is VC 0 on link 3 keeps the hand-off turn. Eight hot lines on links 0 to 2
+    // keep a hand-off under way every cycle. The target is the entry that comes last after
+    // the blocked one in index order, wrapping to entry 0, so every hot entry lies between
+    // them in the order of the round robin. Entries that
+    // go ahead of the turn take a round-robin turn of their own, so the target's waiter must
+    // leave before any hot line has been handed off three times after the target's last
+    // response, once while the round passes the target and once for a hand-off already under
+    // way.
+    task handoff_beside_blocked_turn();
+      bit [45:0] lines[$];
+      bit [45:0] hot[$];
+      request_record heads[$];
+      request_record parked[$];
+      request_record fillers[$];
+      request_record blocked;
+      request_record blocked_waiter;
+      request_record target;
+      request_record waiter;
+      longint response_edge;
+      longint third_edge;
+      int third_line;
+      int hot_count = 8;
+      int farthest;
+      int leave_delay = partner.leave_delay;
+
+      model.park_floor_check = 1'b0;
+      model.handoff_check = 1'b0;
+      reg_write(REG_WAITER_CAP, WAITER_SLOTS);
+      reg_write(REG_REGION0 + 12, 32'h0020_3002);
+      partner.leave_delay = 1;
+
+      // Blocked line first, then the hot lines and the target
+      for (int h = 0; h <= hot_count + 1; h++) begin
+        lines.push_back(address_for_link((h == 0) ? 3 : h % 3));
+        partner.manual_responses(lines[h]);
+        heads.push_back(new_request(lines[h], (h == 0) ? 1 : h % VCS, 1));
+        send(h % 2, heads[h]);
+      end
+      foreach (heads[h]) wait_issued(heads[h]);
+      blocked = heads[0];
+      farthest = 1;
+      for (int h = 1; h < heads.size(); h++) begin
+        int distance = (heads[h].index - blocked.index + model.ct_entries) % model.ct_entries;
+        int longest = (heads[farthest].index - blocked.index + model.ct_entries) % model.ct_entries;
+        if (distance > longest) farthest = h;
+      end
+      target = heads[farthest];
+      for (int h = 1; h < heads.size(); h++) if (h != farthest) hot.push_back(lines[h]);
+
+      // Link 3 VC 0 region full, limit 0
+      reg_write(REG_CREDIT_LIMIT0 + 12, 32'h0020_2000);
+      for (int k = 0; k < 2; k++) begin
+        fillers.push_back(new_request(address_for_link(3), 0, 0));
+        send(k % 2, fillers[k]);
+      end
+
+      // Waiters
+      blocked_waiter = new_request(lines[0], 0, 0);
+      send(0, blocked_waiter);
+      waiter = new_request(lines[farthest], 1, 0);
+      send(1, waiter);
+      for (int k = 0; k < 24 * hot_count; k++) begin
+        parked.push_back(new_request(hot[k % hot_count], k % VCS, 0));
+        send(k % 2, parked[k]);
+      end
+      wait_all_accepted();
+      wait_cycles(20);
+
+      respond(blocked, 0, cycle + 4);
+      wait_cycles(12);
+      for (int k = 0; k < 120; k++) send(k % 2, new_request(hot[k % hot_count], k % VCS, 0));
+      for (int h = 1; h < heads.size(); h++) begin
+        if (h != farthest) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
+      end
+      response_edge = cycle + 24;
+      respond(target, 0, response_edge);
+
+      // Third hand-off of a hot line after the target's last response
+      third_edge = 0;
+      third_line = 0;
+      for (int h = 0; h < hot_count; h++) begin
+        int count = 0;
+        for (int k = h; k < parked.size(); k += hot_count) begin
+          wait_issued(parked[k], 200);
+          if (parked[k].flit_cycle > response_edge) count++;
+          if (count == 3) begin
+            if (third_edge == 0 || parked[k].flit_cycle < third_edge) begin
+              third_edge = parked[k].flit_cycle;
+              third_line = h;
+            end
+            break;
+          end
+        end
+      end
+      if (trace && waiter.issued) begin
+        $display("trace %0d hand-off beside a blocked turn: entries %0d and %0d, waiter flit %0d cycles after the last response, third hot hand-off %0d",
+                 cycle, blocked.index, target.index, waiter.flit_cycle - response_edge, third_edge - response_edge);
+      end
+      if (third_edge == 0) begin
+        fail("bench hot lines ran dry before the hand-off check");
+      end else if (!waiter.issued || waiter.flit_cycle >= third_edge) begin
+        fail($sformatf("waiter of tag %0d (entry %0d) not issued before hot line %0d's third hand-off, %0d cycles after the last response, with entry %0d blocked",
+                       target.tag, target.index, third_line, third_edge - response_edge, blocked.index));
+      end
+      if (blocked.released || blocked_waiter.issued) begin
+        fail($sformatf("tag %0d (entry %0d) released while its waiter's region is full under a limit of 0", blocked.tag,
+                       blocked.index));
+      end
+
+      // Limit raised, blocked entry drains
+      reg_write(REG_CREDIT_LIMIT0 + 12, DEFAULT_CREDIT_LIMIT);
+      wait_released(blocked_waiter);
+      wait_quiescent();
+      reg_write(REG_REGION0 + 12, DEFAULT_REGION);
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+      partner.leave_delay = leave_delay;
+      foreach (lines[h]) partner.automatic_responses(lines[h]);
+      model.park_floor_check = 1'b1;
+      model.handoff_check = 1'b1;
+    endtask
+
     task test_credits();
       request_record batch[$];
       request_record extra[$];
@@ -343,6 +466,8 @@
       reg_write(REG_REGION0 + 8, DEFAULT_REGION);
       unblock_vc(2, 0);
       wait_quiescent();
+
+      handoff_beside_blocked_turn();
 
       // VC 3 LEAVES AS VC 2
       for (int l = 0; l < LINKS; l++) send(l % 2, new_request(address_for_link(l), 3, partner_count()));
