@@ -491,8 +491,8 @@ the testbench's, named as the bench selects them, and model cases are in
        reset, and the acknowledge falls only once the request has. The next request
        cannot start before the core side has seen the last one end, and every access
        is made once and loads the read data, so the load flag is gone.
-     - ``core_reset`` (reads racing ``rst_n``); the stopped-clock case was run in the
-       unit simulation only
+     - ``core_reset`` (reads racing ``rst_n``, and a read started with ``clk``
+       stopped in a core reset)
    * - X2
      - After a scan load and a return with ``rst_n`` alone, a read left in flight
        with the load flag set returned the shifted read data.
@@ -518,7 +518,7 @@ the testbench's, named as the bench selects them, and model cases are in
      - Entries that go ahead take their own round-robin turn. The interface note
        states the blocked case. The same unit simulation then hands off the far entry
        after 9 cycles.
-     - unit simulation; ``order`` checks the bounds with every slot able to free
+     - ``credits`` (a hand-off beside a turn held by a credit limit of 0)
 
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change
