@@ -148,6 +148,8 @@ module soldotna_tb;
   bit ready_deadline_checked;
   longint enable_acknowledge_edge;
   longint acknowledge_rise_edge;
+  longint cfg_cycle = 0;
+  longint acknowledge_rise_cfg_edge;
 
   // REGISTER PORT STATE
   bit [31:0] shadow[bit [15:0]];
@@ -180,6 +182,7 @@ module soldotna_tb;
     offer_gap_percent[1] = 0;
     line_serial = 14'($urandom);
     acknowledge_rise_edge = 0;
+    acknowledge_rise_cfg_edge = 0;
     cfg_low_edges = 0;
     cfg_reset_acted = 1'b0;
     core_low_cfg_edges = 0;
@@ -402,7 +405,9 @@ module soldotna_tb;
   endfunction
 
   // REGISTER PORT MONITOR
+  always @(posedge cfg_clk) cfg_cycle++;
   always @(posedge cfg_ack) acknowledge_rise_edge = cycle;
+  always @(posedge cfg_ack) acknowledge_rise_cfg_edge = cfg_cycle;
 
   always @(posedge cfg_clk) begin
     if (rst_n !== 1'b1) core_low_cfg_edges++;

@@ -13,6 +13,7 @@ package soldotna_tb_pkg;
   localparam int ENABLE_ACCEPT_CYCLES = 4;  // enabling write's cfg_ack to both ports ready
   localparam int PARTNER_CREDITS = 32;
   localparam int ACK_CYCLES = 16;
+  localparam int ACK_RETURN_EDGES = 3;  // core side's access to cfg_ack, in cfg_clk edges
   localparam int CREDIT_LAG = 4;
   localparam int EMPTY_ISSUE_CYCLES = 5;  // acceptance to flit, queue empty
   localparam int RESET_QUIET_EDGE = 4;  // first rst_n low edge that samples outputs at 0

@@ -284,23 +284,39 @@
       expect_shadow("at the end of the register run");
     endtask
 
+    // REQUEST CROSSING
+    // The cfg_clk edge at which a request leaves for the core side is taken from a plain
+    // read, less the acknowledge's own crossing. A netlist simulation can sample cfg_req
+    // a cfg_clk cycle later than the RTL does, so a fixed count would misplace a reset.
+    task measure_request_edges(output int edges);
+      bit [31:0] unused;
+      longint start_edge;
+
+      repeat (2) @(negedge cfg_clk);
+      start_edge = cfg_cycle;
+      reg_access(1'b0, REG_ID, '0, unused, 1'b1);
+      edges = int'(acknowledge_rise_cfg_edge - start_edge) - ACK_RETURN_EDGES;
+      if (trace) $display("trace %0d register request reaches the core side %0d cfg_clk edges after cfg_req", cycle, edges);
+    endtask
+
     // A READ RACING A CORE RESET
-    // The request is taken at the second cfg_clk edge after cfg_req rises, and the core
-    // side reads the register at the third clk edge after that. rst_n is first sampled
-    // low a given number of clk edges later, by which time the acknowledge has started
-    // crossing. The read must return the value that the register held, whether cfg_ack
-    // rises during the reset or after it.
+    // The core side reads the register at the third clk edge after the request leaves
+    // the cfg_clk side. rst_n is first sampled low a given number of clk edges later, by
+    // which time the acknowledge has started crossing. The read must return the value
+    // that the register held, whether cfg_ack rises during the reset or after it.
     task read_racing_reset(bit [15:0] address, bit [31:0] value, int delay, int length, output bit acknowledged_in_reset);
       bit [31:0] read_value;
+      int request_edges;
       longint read_edge;
       longint low_edge;
 
+      measure_request_edges(request_edges);
       reg_write(address, value);
       repeat (2) @(negedge cfg_clk);
       fork
         reg_access(1'b0, address, '0, read_value, 1'b1);
         begin
-          repeat (2) @(posedge cfg_clk);
+          repeat (request_edges) @(posedge cfg_clk);
           read_edge = cycle + 3;
           low_edge = read_edge + delay;
           wait_until_cycle(low_edge - 2);
@@ -323,16 +339,18 @@
     task read_across_stopped_clock();
       bit [31:0] first_value;
       bit [31:0] second_value;
+      int request_edges;
       longint read_edge;
       longint low_edge;
 
+      measure_request_edges(request_edges);
       reg_write(REG_WAITER_CAP, 5);
       reg_expect(REG_WAITER_CAP, 5, "WAITER_CAP before a reset with clk stopped");
       repeat (2) @(negedge cfg_clk);
       fork
         reg_access(1'b0, REG_WAITER_CAP, '0, first_value, 1'b1);
         begin
-          repeat (2) @(posedge cfg_clk);
+          repeat (request_edges) @(posedge cfg_clk);
           read_edge = cycle + 3;
           low_edge = read_edge + 10;
           wait_until_cycle(low_edge - 1);
