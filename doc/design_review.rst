@@ -19,8 +19,9 @@ the plan, by a reviewer with no part in them, on the layouts of runs
 ``route_balanced`` came after the reading and takes its fixes, and the reviewer did
 not read it. Rows X1 to X4 come from a reading of the first release 1.3
 RTL change (round-robin release, a hand-off turn, and register read data held by a
-load flag) against the requirements, the plan and the interface note, by a reviewer
-with no part in it, with unit simulations of ``release_select`` and ``reg_port``. The
+load flag) against the requirements, the plan and the interface note, made
+independently of the change, with unit simulations of ``release_select`` and
+``reg_port``. The
 RTL that the release 1.3 layout is built from takes its fixes. Each was run on the design as it then stood. Runs are
 the testbench's, named as the bench selects them, and model cases are in
 ``tests/cases``.
@@ -530,3 +531,7 @@ now states their rules. The first four are covered by ``credits`` and ``regport`
 Not run by the release 1.2 review: any sign-off run, ``make views``, ``make
 mode-change`` and the static drop, and ``make scan-links`` and ``make clock-gates``
 except the reports of ``gates_planned``.
+
+Not run by the release 1.3 reading: a synthesis, layout or sign-off of the whole
+design (row X3 rests on a synthesis of ``release_select`` alone), the four-state run,
+the gate-level ``mode_change`` run, and a model check of the turns.

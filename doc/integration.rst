@@ -6,6 +6,54 @@ processor, one instance for each home-agent cluster. It uses M1 to M7 only, and 
 chip keeps one M7 track in three across it for its own routing. What is seen at the
 ports and registers is specified in "Soldotna-MIS interface".
 
+Release 1.3
+-----------
+
+Release 1.3 changes function inside the block: the order in which completed entries
+are released and handed off, and the register port across a core reset (see
+"Soldotna-MIS interface", sections "Where requests meet" and "Resets"). For chip
+integration:
+
+- Unchanged: the ports, the outline (134.784 x 215.730 um), the pins and their
+  positions, the reserved M7 tracks, the supply straps and feed points. The abstract
+  (``soldotna.lef``), ``pin_order.csv`` and ``feed_points.csv`` written by ``make
+  views`` equal those of a rebuild of release 1.2 byte for byte.
+- Changed: software that reads a register across a core reset. An access made before
+  the reset acts is no longer made again after it, so a write made then is undone by
+  the reset and is not repeated, and a read returns the value that the register held
+  when it was read.
+- Changed: the scan chains' order (16 chains of 762 flops and one lockup latch,
+  ``scan_chains.csv``), the timing views, netlist, SPEF and GDS, and the block's clock
+  latency. A chip tree balanced to the 1.2 views must be balanced again to the 1.3
+  views.
+
+.. list-table:: Rising ``clk`` latency at the block's clock pins, SS, from the hand-off SPEF (ps)
+   :header-rows: 1
+
+   * - Pins
+     - 1.2, earliest, mean, latest
+     - 1.3, earliest, mean, latest
+   * - ``clk`` registers
+     - 294.6, 309.3, 336.9
+     - 310.5, 326.1, 344.4
+   * - registers on port paths
+     - 302.3, 309.6, 336.9
+     - 313.2, 323.6, 337.5
+   * - memories' clock pins
+     - 288.6, 305.9, 319.7
+     - 306.6, 323.3, 334.9
+   * - ``cfg_clk`` registers
+     - 286.8, 309.4, 311.2
+     - 302.6, 326.6, 329.1
+
+The SS timing view's log gives the ``clk`` latency range with the derates as 253.9 to
+329.8 ps (233.2 to 316.2 ps in 1.2), and that of ``cfg_clk`` as 257.8 to 323.3 ps
+(242.6 to 305.5 ps). At FF the ``clk`` registers lie at 190.4 to 210.6 ps, mean
+200.6 ps (177.8 to 200.6 ps, mean 185.5 ps, in 1.2).
+
+What changed inside the block, and the runs that sign it off, are in "Soldotna-MIS
+releases", section "Release 1.3".
+
 Release 1.2
 -----------
 

@@ -1,6 +1,122 @@
 Soldotna-MIS releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults in function that directed tests written from the
+interface note found in release 1.2, and restores three targets and checks to the
+specification. The flow (commit ``4a98e00``), the die, the macro places, the pins and
+the supply grid are those of release 1.2; the RTL is that of commit ``dc054d9``, and
+the layout is ``rtl13`` (run record "Release 1.3").
+
+What changed, and why:
+
+- Completed entries without waiters are released in round-robin order. With fixed
+  priority to the lowest entry, an entry above a steady stream of completions was
+  never released while intake ran.
+- The hand-off keeps a turn on each completed entry with waiters until that entry is
+  handed off, and the entries whose slots are ready go ahead in a round-robin order
+  of their own. With fixed priority, and with a plain rotation that passed an entry
+  whose slot was not ready in that one cycle, an entry could wait without bound.
+- The register port makes each access exactly once, never during a core reset, and
+  keeps its acknowledge up across the reset until it has seen the request fall. The
+  read data were reloaded from registers in reset, so a read racing ``rst_n`` could
+  return the defaults or a value no register held.
+- The interface note states the bounds of both selections, the value that a read
+  racing a core reset returns, and ten statements made exact (reset edges, the drain's
+  exact edges, ``STATUS`` bit 2, the first edge of the stop after a fatal error, the
+  poisoned waiter flit's fields, a stopped ``clk``, ``cfg_rst_n`` alone).
+- The steady park figure is now parks a cycle over a window that keeps every line
+  backlogged below its cap (0.502), and stands as a miss of the requirement's one a
+  cycle (interface note, section "Admission"; design review row R6).
+- The structure check's allowance for unread inputs names bits 31:7 of each snoop
+  response only, the specification's limits file plans 47,000 cells, and the pending
+  row for the old planned size is gone.
+- New bench cases in ``order``, ``core_reset`` and ``credits`` fail on the RTL before
+  each fix and pass on release 1.3. Design review rows X1 to X4 come from a reading of
+  the first RTL change, and the RTL of release 1.3 takes their fixes.
+
+The die stays at 134.784 x 215.730 um, and the abstract, the pin order file and the
+feed points equal those of release 1.2 byte for byte. The scan chains' order and the
+block's clock latency changed (see "Soldotna-MIS integration notes", section
+"Release 1.3").
+
+Runs: the release run ``release_1_3`` (``make signoff`` with ``--record`` on the
+release commit ``0a2d4b7`` in a clean clone with an empty ``build`` link), which
+wrote ``runs/signoff.csv``, and ``make ci`` from a clean clone of the same commit with
+an empty home folder (11 of 11 steps).
+
+.. list-table:: Figures that moved: sign-off's from ``signoff_ninth`` and ``release_1_3``, cell counts from ``make cell-account``, clock arrivals from ``make clock-skew`` with the hand-off SPEF
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - Steady park intake (bench ``workload``)
+     - 0.798 (intake of a batch)
+     - 0.502 (parks a cycle)
+     - measured anew
+   * - Synthesized cells, of them flip-flops
+     - 53,263, 12,098
+     - 54,157, 12,194
+     - +894, +96
+   * - Logic cells as placed
+     - 61,648
+     - 63,722
+     - +2,074 (+3.4%)
+   * - Setup slack, functional SS
+     - +99.9 ps
+     - +77.1 ps
+     - -22.8 ps
+   * - Hold slack, FF (both modes)
+     - +11.7 ps
+     - +13.1 ps
+     - +1.4 ps
+   * - ``clk`` registers, earliest to latest at SS
+     - 294.6 to 336.9 ps
+     - 310.5 to 344.4 ps
+     - span -8.4 ps
+   * - Memories' earliest clock pin before the registers', SS
+     - 6.0 ps
+     - 3.9 ps
+     - -2.1 ps
+   * - Clock skew and port register skew, sign-off
+     - 39.4, 27.1 ps
+     - 31.4, 12.4 ps
+     - -8.0, -14.7 ps
+   * - Cell area without the memories
+     - 9,995 um2
+     - 10,215 um2
+     - +2.2%
+   * - Power, bench workload at SS
+     - 72.83 mW
+     - 72.87 mW
+     - +0.1%
+
+The worst setup path at SS is again the request input into the address hash
+(``req1_data[29]`` to ``u_in1.main_hash[2]``), in sign-off and in the flow, which now
+agree within 1.5 ps on it. Intake, park burst, release loop, empty-queue issue,
+coverage, mutants, the die and the static drop did not move.
+
+What is open
+~~~~~~~~~~~~
+
+- The sustained intake of one request a cycle while both requests park is missed:
+  0.502 parks a cycle, because every parked request is written and read once through
+  the waiter store's single-port pair (``signoff/pending``; "Soldotna-MIS interface",
+  section "Admission"). The release is therefore SIGNOFF OPEN, not signed off.
+- The block places 63,722 logic cells, 36% over the specification's planned size of
+  about 47,000; the account is in "Soldotna-MIS plan", section "Cells as placed".
+- The waiter store's memory clock pins come 3.9 ps before the earliest register at SS.
+- The tree stage's passes do not settle on one tree (design review row W4).
+- The bench's register port monitor fails an acknowledge that rises four ``cfg_clk``
+  edges into a core reset, about one cycle stricter than the interface note; no run
+  places a reset where this happens (run record "Release 1.3").
+- The protocol models choose the lower entry index for the release and the hand-off,
+  so the turns are not model-checked.
+
 Release 1.2
 -----------
 

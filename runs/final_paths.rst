@@ -6,8 +6,101 @@ extracted from it, one mode at one corner in each session, with the mode's
 constraints read as sign-off reads them. Setup is taken at SS and hold at FF. Each
 session also gives its worst slack of both kinds, and compares it with the flow's
 final report and with sign-off's figures for that mode and corner. Paths through the
-memories rest on their typical-only views and are estimates. The layout of release
-1.2 was read first below, and that of release 1.0.1 after it.
+memories rest on their typical-only views and are estimates. The layouts are read
+below from the newest, release 1.3, back to release 1.0.1.
+
+Release 1.3
+-----------
+
+Layout ``rtl13``, with the parasitics and figures of the release run ``release_1_3``
+(setup +77.1 ps at SS, hold +13.1 ps at FF). Every session reached all 12,204 register
+clock pins.
+
+.. code-block:: text
+
+   worst                func SS setup: slack 78.6 ps
+       start req1_data[29]
+       end   u_in1.main_hash[2]$_DFFE_PP_/D, clock arrives at 281.0 ps
+   compare func SS setup: flow 78.6 ps, sign-off 77.1 ps, this session 78.6 ps, flow less sign-off +1.5 ps
+   worst                func FF hold: slack 13.1 ps
+       start u_ct.g_entry[8].u_entry.valid$_DFF_P_/QN, clock arrives at 176.4 ps
+       end   u_ct.g_entry[6].u_entry.generation$_DFF_P_/SI, clock arrives at 202.7 ps
+   compare func FF hold: flow 13.1 ps, sign-off 13.1 ps, this session 13.1 ps, flow less sign-off +0.0 ps
+
+The request input into the address hash is again the worst setup path, as in releases
+1.0.1 and 1.1, and sign-off finds the same path. The worst hold path at FF is a scan
+link between two conflict-table entries. Paths through the new release and hand-off
+selection do not appear among the worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Budget (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Worst setup path
+   * - requests ``req*``
+     - in
+     - 500
+     - +78.6
+     - +25.0
+     - ``req1_data[29]`` to ``u_in1.main_hash[2]``
+   * - requests ``req*``
+     - out
+     - 500
+     - +366.8
+     - +57.9
+     - ``u_in0.req_ready`` to ``req0_ready``
+   * - releases ``rel*``
+     - out
+     - 500
+     - +292.5
+     - +96.5
+     - ``u_rel.rel_valid[0]`` to ``rel_valid[0]``
+   * - link channels ``lnk*``
+     - out
+     - 650
+     - +191.7
+     - +29.3
+     - ``u_lq0.lnk_data[57]`` to ``lnk0_data[57]``
+   * - credits ``crd*``
+     - in
+     - 600
+     - +313.3
+     - +29.6
+     - ``crd2_return[1]`` to ``u_lq2.g_credit[1].u_credit.returned``
+   * - responses ``rsp*``
+     - in
+     - 600
+     - +323.8
+     - +28.1
+     - ``rsp1_data[2]`` to ``u_rsp.response_index[8]``
+   * - register port ``cfg_*``
+     - in
+     - 4000
+     - +5736.4
+     - +15.8
+     - ``cfg_addr[10]`` to ``u_reg.u_handshake.held_word[8]``
+   * - register port ``cfg_*``
+     - out
+     - 4000
+     - +5757.3
+     - +43.1
+     - ``u_reg.u_handshake.cfg_ack`` to ``cfg_ack``
+   * - into the memories
+     - 
+     - 
+     - +115.8
+     - +24.5
+     - ``u_reg.inject[18]`` to ``u_lq3.lo`` ``wdata_in[62]``
+   * - out of the memories
+     - 
+     - 
+     - +119.5
+     - +177.4
+     - ``u_lq1.lo`` ``rdata_out[53]`` to ``u_lq1.lnk_data[63]``
 
 Release 1.2
 -----------

@@ -31,3 +31,6 @@ gate_copies,final,0.083,0.000,0.013,n/a,n/a,n/a,release 1.2 trial with both: spa
 gates_apart,clock tree,-0.025,n/a,0.010,n/a,n/a,n/a,release 1.2 trial: gates with registers over 20 um apart copied too; clock gates' test enables short after repair at the tree stage; stopped
 route_balanced,final,0.091,0.000,0.012,0,0,13809,release 1.2 flow: no gate copies, regions end before the tree, gate delays told to the tree, setup repair on failing paths; clk registers span 42.3 ps at SS; 61648 logic cells as placed; final netlist equal to the RTL
 route_balanced,final,0.100,0.000,0.012,0,0,13809,release 1.2: a clean clone rebuilt this layout exactly and make signoff passed on 0d561f4 with lock, goals and record passing (whole run signoff_ninth; run release_1_2)
+rtl13_first,final,0.057,0.000,0.013,n/a,n/a,n/a,release 1.3 trial on the first RTL change (b69fd64): tree stage 62.1 ps short on a clock gate's test enable and repaired at routing; read-only probes then found rows X1 to X4 so the RTL changed again
+rtl13,final,0.079,0.000,0.013,0,0,14029,release 1.3: RTL of dc054d9 on the unchanged flow of 4a98e00; 63722 logic cells as placed; clk registers span 33.9 ps at SS; final netlist equal to the RTL
+rtl13,final,0.077,0.000,0.013,0,0,14029,release 1.3: make signoff with --record on 0a2d4b7 from a clean clone rebuilt this layout exactly: SIGNOFF OPEN with every check passing and only the steady park goal open (0.502 against 1.0; pending); runs/signoff.csv rewritten (run release_1_3)

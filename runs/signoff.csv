@@ -4,17 +4,17 @@ soldotna,bench_intake_per_cycle,2
 soldotna,bench_park_intake_per_cycle,1.015
 soldotna,bench_random_intake_per_cycle,1.99
 soldotna,bench_release_loop_cycles,7
-soldotna,bench_steady_park_intake_per_cycle,0.798
-soldotna,cell_area_um2,9994.68
+soldotna,bench_steady_park_intake_per_cycle,0.502
+soldotna,cell_area_um2,10214.9
 soldotna,core_area_um2,28324.5
 soldotna,die_area_um2,29077
 soldotna,excepted_endpoints,1770
 soldotna,exceptions,7
-soldotna,hold_slack_ns,0.011677
+soldotna,hold_slack_ns,0.013054
 soldotna,max_delays_ns,1.25
 soldotna,period_ns,1.25
-soldotna,power_mw,72.8279
-soldotna,setup_slack_ns,0.099863
-soldotna,synth_cells,53253
-soldotna,timed_endpoints,53610
-soldotna,wire_length_um,746377
+soldotna,power_mw,72.8696
+soldotna,setup_slack_ns,0.077104
+soldotna,synth_cells,54147
+soldotna,timed_endpoints,54030
+soldotna,wire_length_um,737923

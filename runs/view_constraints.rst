@@ -329,3 +329,29 @@ parasitics gives the flow's +90.7 ps for it, so the difference lies between the
 place-and-route tool's timer and sign-off's, which read the same parasitics. It was
 not traced further. Functional FF setup and every shift figure now agree within
 1.0 ps.
+
+Release 1.3
+-----------
+
+``make view-sdc-compare`` on ``rtl13``, in the build whose final DEF equals that of the
+release run ``release_1_3`` byte for byte, failed on three figures. The generated
+constraints and the source constraints agree on every figure, and both equal
+sign-off's (setup +77.10 ps and hold +37.16 ps in the functional mode at SS, hold
++13.05 ps at FF). The flow's final report differs:
+
+.. code-block:: text
+
+   mode   corner figure                    flow    source     views
+   func   SS     setup                    78.60     77.10     77.10
+   func   FF     setup                   370.90    372.15    372.15
+   shift  FF     setup                  4897.60   4903.16   4903.16
+   FAIL func SS setup: views 77.104 ps, flow 78.600 ps
+   FAIL func FF setup: views 372.154 ps, flow 370.900 ps
+   FAIL shift FF setup: views 4903.156 ps, flow 4897.600 ps
+   3 figures differ by more than 1.0 ps or are missing
+
+The worst functional path at SS is the request input into the address hash
+(``req1_data[29]`` to ``u_in1.main_hash[2]``) in both timers, 1.5 ps apart. The
+register-to-register path on which the two timers were 9.2 ps apart in release 1.2 is
+no longer the worst. The FF setup figures lie far from any bound. The differences
+were not traced.
