@@ -50,18 +50,41 @@ module release_select
   logic [CT_ENTRIES-1:0] free_first;
   logic [CT_ENTRIES-1:0] free_second;
   logic [CT_ENTRIES-1:0] free_turn;
-  logic [CT_ENTRIES-1:0] handoff_turn;
-  logic [CT_ENTRIES-1:0] ahead_turn;
-  logic [CT_ENTRIES-1:0] turn_ready;
 
   assign waiting = pending & has_waiters;
   assign handoff_candidates = waiting & slot_ready;
   assign free_candidates = pending & ~has_waiters;
 
-  // The entry at the hand-off turn goes first once its slot is ready. Until
-  // then the others go ahead in round-robin order of their own.
-  assign turn_ready = handoff_turn & handoff_candidates;
-  assign handoff_select = (turn_ready != '0) ? turn_ready : first_from(handoff_candidates, ahead_turn);
+  // HAND-OFF ORDER
+  // Oldest first: an entry is handed off once no entry that started waiting
+  // before it has a slot ready. Entries that start in the same cycle count
+  // the lower index as the older.
+  logic [CT_ENTRIES-1:0] earlier [CT_ENTRIES];  // earlier[e][j]: j started waiting before e
+  logic [CT_ENTRIES-1:0] older_ready;
+
+  for (genvar first = 0; first < CT_ENTRIES; first++) begin : g_order_row
+    assign earlier[first][first] = 1'b0;
+    for (genvar second = first + 1; second < CT_ENTRIES; second++) begin : g_order_pair
+      logic first_older;
+
+      // Decided in the cycle before the later of the two starts to wait, so
+      // no reset is needed.
+      always_ff @(posedge clk) begin
+        if (!(waiting[first] && waiting[second])) begin
+          first_older <= !waiting[second];
+        end
+      end
+
+      assign earlier[second][first] = first_older;
+      assign earlier[first][second] = !first_older;
+    end
+  end
+
+  for (genvar entry = 0; entry < CT_ENTRIES; entry++) begin : g_older_ready
+    assign older_ready[entry] = |(handoff_candidates & earlier[entry]);
+  end
+
+  assign handoff_select = handoff_candidates & ~older_ready;
   assign handoff_valid = |handoff_candidates;
   assign free_first = first_from(free_candidates, free_turn);
   assign free_second = first_from(free_candidates & ~free_first, free_turn);
@@ -84,35 +107,6 @@ module release_select
       free_turn <= CT_ENTRIES'(1);
     end else if (free_last != '0) begin
       free_turn <= next_of(free_last);
-    end
-  end
-
-  // HAND-OFF TURNS
-  // The turn stays on a waiting entry until that entry is handed off, so an
-  // entry whose slot is not ready in one cycle is never passed over. It then
-  // moves to the next waiting entry in index order. The turn of the entries
-  // that go ahead moves past the last one handed off.
-  logic [CT_ENTRIES-1:0] turn_others;
-  logic [CT_ENTRIES-1:0] turn_next;
-  logic                  turn_holds;
-
-  assign turn_holds = |(handoff_turn & waiting & ~slot_ready);
-  assign turn_others = waiting & ~handoff_turn;
-  assign turn_next = (turn_others != '0) ? first_from(turn_others, next_of(handoff_turn)) : next_of(handoff_turn);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      handoff_turn <= CT_ENTRIES'(1);
-    end else if (!turn_holds) begin
-      handoff_turn <= turn_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahead_turn <= CT_ENTRIES'(1);
-    end else if (handoff_valid) begin
-      ahead_turn <= next_of(handoff_select);
     end
   end
 
