@@ -221,6 +221,132 @@
       model.handoff_check = 1'b1;
     endtask
 
+    // A HAND-OFF SHARING ITS SLOT WITH A HOT LINE
+    // Link 3's VC 1 region is cut to one slot, which a flit held by a limit of 0 keeps full,
+    // so the entry whose waiter is VC 1 on link 3 can get no slot. Link 0's VC 1 region is cut
+    // to one slot under a limit of 1, and the target shares it with hot line H5. Both ports
+    // offer VC 1 requests to the six hot lines every cycle, so a hand-off is made every cycle.
+    // Hand-offs go oldest first, and a hot line that completed before the target passes it
+    // at most once, because it then completes again later than the target. The target's
+    // waiter, and so its release, must come before any hot line's fourth hand-off after the
+    // target's last response. One hand-off is allowed for the pass, one for a hand-off
+    // already under way, and one for the time in which H5's flit holds the slot and then
+    // the only credit.
+    task handoff_sharing_one_slot();
+      bit [45:0] lines[$];
+      bit [45:0] hot[$];
+      request_record heads[$];
+      request_record parked[$];
+      request_record blocked;
+      request_record blocked_waiter;
+      request_record filler;
+      request_record target;
+      request_record waiter;
+      longint response_edge;
+      longint bound_edge;
+      int bound_line;
+      int hot_count = 6;
+      int handoffs_allowed = 3;
+      int leave_delay = partner.leave_delay;
+
+      model.park_floor_check = 1'b0;
+      model.handoff_check = 1'b0;
+      reg_write(REG_WAITER_CAP, WAITER_SLOTS);
+      reg_write(REG_REGION0, 32'h0020_0130);
+      reg_write(REG_REGION0 + 12, 32'h0020_0130);
+      reg_write(REG_CREDIT_LIMIT0, 32'h0020_0120);
+      partner.leave_delay = 1;
+
+      // Blocked line, hot lines H0 to H4 on links 1 and 2 and H5 on link 0, then the target on link 0
+      for (int h = 0; h <= hot_count + 1; h++) begin
+        int link = (h == 0) ? 3 : (h >= hot_count) ? 0 : 1 + h % 2;
+        lines.push_back(address_for_link(link));
+        partner.manual_responses(lines[h]);
+        heads.push_back(new_request(lines[h], 1, 1));
+        send(h % 2, heads[h]);
+      end
+      foreach (heads[h]) wait_issued(heads[h]);
+      blocked = heads[0];
+      target = heads[hot_count + 1];
+      for (int h = 1; h <= hot_count; h++) hot.push_back(lines[h]);
+
+      // Link 3 VC 1 slot taken under a limit of 0
+      reg_write(REG_CREDIT_LIMIT0 + 12, 32'h0020_0020);
+      filler = new_request(address_for_link(3), 1, 0);
+      send(0, filler);
+
+      // Waiters
+      blocked_waiter = new_request(lines[0], 1, 0);
+      send(0, blocked_waiter);
+      waiter = new_request(target.address, 1, 0);
+      send(1, waiter);
+      for (int k = 0; k < 24 * hot_count; k++) begin
+        parked.push_back(new_request(hot[k % hot_count], 1, 0));
+        send(k % 2, parked[k]);
+      end
+      wait_all_accepted();
+      wait_cycles(20);
+
+      respond(blocked, 0, cycle + 4);
+      wait_cycles(12);
+      for (int k = 0; k < 120; k++) send(k % 2, new_request(hot[k % hot_count], 1, 0));
+      for (int h = 1; h <= hot_count; h++) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
+      response_edge = cycle + 24;
+      respond(target, 0, response_edge);
+
+      // Fourth hand-off of a hot line after the target's last response
+      bound_edge = 0;
+      bound_line = 0;
+      for (int h = 0; h < hot_count; h++) begin
+        int count = 0;
+        for (int k = h; k < parked.size(); k += hot_count) begin
+          wait_issued(parked[k], 200);
+          if (parked[k].flit_cycle > response_edge) count++;
+          if (count == handoffs_allowed + 1) begin
+            if (bound_edge == 0 || parked[k].flit_cycle < bound_edge) begin
+              bound_edge = parked[k].flit_cycle;
+              bound_line = h;
+            end
+            break;
+          end
+        end
+      end
+      if (trace && waiter.issued) begin
+        $display("trace %0d hand-off sharing one slot: entries %0d and %0d, release %0d and waiter flit %0d cycles after the last response, fourth hot hand-off %0d",
+                 cycle, blocked.index, target.index, target.release_cycle - response_edge, waiter.flit_cycle - response_edge,
+                 bound_edge - response_edge);
+      end
+      if (bound_edge == 0) begin
+        fail("bench hot lines ran dry before the hand-off check");
+      end else begin
+        if (!target.released || target.release_cycle >= bound_edge) begin
+          fail($sformatf("tag %0d (entry %0d) not released before hand-off %0d of hot line %0d, %0d cycles after its last response",
+                         target.tag, target.index, handoffs_allowed + 1, bound_line, bound_edge - response_edge));
+        end
+        if (!waiter.issued || waiter.flit_cycle >= bound_edge) begin
+          fail($sformatf("waiter of tag %0d (entry %0d) not issued before hand-off %0d of hot line %0d, %0d cycles after the last response, with entry %0d blocked",
+                         target.tag, target.index, handoffs_allowed + 1, bound_line, bound_edge - response_edge, blocked.index));
+        end
+      end
+      if (blocked.released || blocked_waiter.issued) begin
+        fail($sformatf("tag %0d (entry %0d) released while its waiter's region is full under a limit of 0", blocked.tag,
+                       blocked.index));
+      end
+
+      // Limit raised, blocked entry drains
+      reg_write(REG_CREDIT_LIMIT0 + 12, DEFAULT_CREDIT_LIMIT);
+      wait_released(blocked_waiter);
+      wait_quiescent();
+      reg_write(REG_CREDIT_LIMIT0, DEFAULT_CREDIT_LIMIT);
+      reg_write(REG_REGION0, DEFAULT_REGION);
+      reg_write(REG_REGION0 + 12, DEFAULT_REGION);
+      reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
+      partner.leave_delay = leave_delay;
+      foreach (lines[h]) partner.automatic_responses(lines[h]);
+      model.park_floor_check = 1'b1;
+      model.handoff_check = 1'b1;
+    endtask
+
     task test_credits();
       request_record batch[$];
       request_record extra[$];
@@ -468,6 +594,7 @@
       wait_quiescent();
 
       handoff_beside_blocked_turn();
+      handoff_sharing_one_slot();
 
       // VC 3 LEAVES AS VC 2
       for (int l = 0; l < LINKS; l++) send(l % 2, new_request(address_for_link(l), 3, partner_count()));
