@@ -100,14 +100,13 @@
 
     // A HAND-OFF BESIDE AN ENTRY THAT CAN GET NO SLOT
     // Link 3's VC 0 region is cut to two flits, which a limit of 0 keeps there, so the entry
-    // whose waiter is VC 0 on link 3 keeps the hand-off turn. Eight hot lines on links 0 to 2
-    // keep a hand-off under way every cycle. The target is the entry that comes last after
-    // the blocked one in index order, wrapping to entry 0, so every hot entry lies between
-    // them in the order of the round robin. Entries that
-    // go ahead of the turn take a round-robin turn of their own, so the target's waiter must
-    // leave before any hot line has been handed off three times after the target's last
-    // response, once while the round passes the target and once for a hand-off already under
-    // way.
+    // whose waiter is VC 0 on link 3 is the oldest with waiters and can never be handed off.
+    // It must hold back no other entry. Eight hot lines on links 0 to 2 keep a hand-off under
+    // way every cycle. The target is the entry that comes last after the blocked one in index
+    // order, wrapping to entry 0, so every hot entry lies between them. Hand-offs go oldest
+    // first, and a hot line that completed before the target passes it at most once, so the
+    // target's waiter must leave before any hot line has been handed off three times after the
+    // target's last response, once for that pass and once for a hand-off already under way.
     task handoff_beside_blocked_turn();
       bit [45:0] lines[$];
       bit [45:0] hot[$];

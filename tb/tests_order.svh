@@ -83,12 +83,13 @@
 
     // A HAND-OFF BESIDE SIX HOT LINES
     // Seven lines are opened on links 0 to 2, and the one on the highest entry is the
-    // target, so that every hot entry is below it. One request parks behind the target and
-    // 24 behind each hot line, enough for a hand-off every cycle until the check is
-    // decided. Both ports offer the hot lines in turn every cycle from then on. The partner
-    // returns each credit one cycle after its flit. Once the target completes, its waiter
-    // must leave before any hot line has been handed off three times, once while the turn
-    // passes it and once more for a hand-off already under way.
+    // target, so that every hot entry is below it and is taken first when both started
+    // waiting in one cycle. One request parks behind the target and 24 behind each hot line,
+    // enough for a hand-off every cycle until the check is decided. Both ports offer the hot
+    // lines in turn every cycle from then on. The partner returns each credit one cycle after
+    // its flit. Hand-offs go oldest first, so once the target completes, its waiter must
+    // leave before any hot line has been handed off three times, once as a hot line that
+    // completed earlier passes it and once more for a hand-off already under way.
     task handoff_beside_hot_lines();
       bit [45:0] hot[$];
       bit [45:0] line;
