@@ -221,110 +221,125 @@
     endtask
 
     // A HAND-OFF SHARING ITS SLOT WITH A HOT LINE
-    // Link 3's VC 1 region is cut to one slot, which a flit held by a limit of 0 keeps full,
-    // so the entry whose waiter is VC 1 on link 3 can get no slot. Link 0's VC 1 region is cut
-    // to one slot under a limit of 1, and the target shares it with hot line H5. Both ports
-    // offer VC 1 requests to the six hot lines every cycle, so a hand-off is made every cycle.
-    // Hand-offs go oldest first, and a hot line that completed before the target passes it
-    // at most once, because it then completes again later than the target. The target's
-    // waiter, and so its release, must come before any hot line's fourth hand-off after the
-    // target's last response. One hand-off is allowed for the pass, one for a hand-off
-    // already under way, and one for the time in which H5's flit holds the slot and then
-    // the only credit.
+    // The case starts from a core reset, so the block takes its entries from the lowest up:
+    // line X entry 0, the new line on link 3 entry 1, hot lines H0 to H5 entries 2 to 7 and
+    // the target V entry 8. REGION0 and REGION3 give VC 1 one slot. X completes with a VC 1
+    // waiter while the new line's flit holds link 3's only VC 1 slot under a limit of 0, so
+    // X's waiter can get no slot. H0 to H4 are on links 1 and 2, and H5 shares link 0's slot
+    // with V. Both ports offer to the hot lines every cycle, so one is handed off every cycle.
+    //
+    // Hand-offs go oldest first among the entries whose waiter has a slot ready. Only the six
+    // hot lines can pass V, each once, because a hot line that has been handed off completes
+    // again later than V, and X gets no slot under the limit of 0. That is the order rule's
+    // share of the bound, six cycles at one hand-off a cycle. The rest is a timing argument.
+    // V's own release loop takes at most 7 cycles. While V waits, its slot is taken at most
+    // once, by the H5 waiter that is under way when V completes or that passes V, and that
+    // waiter holds it from its hand-off until its flit leaves the queue, again at most 7
+    // cycles. No intake flit goes to link 0 and its VC 1 limit stays at 32, so nothing else
+    // holds V back. V's release and its waiter's flit must therefore come within 20 cycles of
+    // V's last response. The hot lines are fed for up to 1000 cycles after that response, so a
+    // selection that keeps passing V shows as a wait of about that length.
     task handoff_sharing_one_slot();
-      bit [45:0] lines[$];
       bit [45:0] hot[$];
       request_record heads[$];
       request_record parked[$];
+      request_record offered[$];
       request_record blocked;
       request_record blocked_waiter;
       request_record filler;
       request_record target;
       request_record waiter;
       longint response_edge;
-      longint bound_edge;
-      int bound_line;
+      longint release_cycles;
+      longint flit_cycles;
       int hot_count = 6;
-      int handoffs_allowed = 3;
+      int loop_cycles = 7;  // last response to the waiter's flit, alone
+      int bound = loop_cycles + hot_count + loop_cycles;
+      int feed_limit = 1000;
+      int turn = 0;
       int leave_delay = partner.leave_delay;
 
+      partner.leave_delay = 1;
+
+      // Core reset, then one-slot VC 1 regions on links 0 and 3 and link 3 VC 1 stopped
+      core_reset(6);
+      enable_intake();
       model.park_floor_check = 1'b0;
       model.handoff_check = 1'b0;
       reg_write(REG_WAITER_CAP, WAITER_SLOTS);
-      reg_write(REG_REGION0, 32'h0020_0130);
-      reg_write(REG_REGION0 + 12, 32'h0020_0130);
-      reg_write(REG_CREDIT_LIMIT0, 32'h0020_0120);
-      partner.leave_delay = 1;
+      reg_write(REG_REGION0, 32'h0028_0128);
+      reg_write(REG_REGION0 + 12, 32'h0028_0128);
+      reg_write(REG_CREDIT_LIMIT0 + 12, 32'h0020_0020);
 
-      // Blocked line, hot lines H0 to H4 on links 1 and 2 and H5 on link 0, then the target on link 0
-      for (int h = 0; h <= hot_count + 1; h++) begin
-        int link = (h == 0) ? 3 : (h >= hot_count) ? 0 : 1 + h % 2;
-        lines.push_back(address_for_link(link));
-        partner.manual_responses(lines[h]);
-        heads.push_back(new_request(lines[h], 1, 1));
+      // Line X, its VC 1 waiter, and a new line in link 3's only VC 1 slot
+      blocked = new_request(address_for_link(3), 0, 1);
+      partner.manual_responses(blocked.address);
+      send(0, blocked);
+      wait_issued(blocked);
+      blocked_waiter = new_request(blocked.address, 1, 0);
+      send(0, blocked_waiter);
+      wait_accepted(blocked_waiter);
+      filler = new_request(address_for_link(3), 1, 0);
+      send(0, filler);
+      wait_accepted(filler);
+      respond(blocked, 0, cycle + 4);
+      wait_cycles(12);
+
+      // Hot lines H0 to H4 on links 1 and 2 and H5 on link 0, then V on link 0
+      for (int h = 0; h <= hot_count; h++) begin
+        bit [45:0] line = address_for_link((h >= hot_count - 1) ? 0 : 1 + h % 2);
+        partner.manual_responses(line);
+        heads.push_back(new_request(line, 1, 1));
+        if (h < hot_count) hot.push_back(line);
         send(h % 2, heads[h]);
       end
       foreach (heads[h]) wait_issued(heads[h]);
-      blocked = heads[0];
-      target = heads[hot_count + 1];
-      for (int h = 1; h <= hot_count; h++) hot.push_back(lines[h]);
+      target = heads.pop_back();
 
-      // Link 3 VC 1 slot taken under a limit of 0
-      reg_write(REG_CREDIT_LIMIT0 + 12, 32'h0020_0020);
-      filler = new_request(address_for_link(3), 1, 0);
-      send(0, filler);
-
-      // Waiters
-      blocked_waiter = new_request(lines[0], 1, 0);
-      send(0, blocked_waiter);
+      // V's waiter, two waiters a hot line, and both ports offering to the hot lines
+      // The offers queue behind the parks, so that neither port goes idle in between.
       waiter = new_request(target.address, 1, 0);
       send(1, waiter);
-      for (int k = 0; k < 24 * hot_count; k++) begin
+      for (int k = 0; k < 2 * hot_count; k++) begin
         parked.push_back(new_request(hot[k % hot_count], 1, 0));
         send(k % 2, parked[k]);
       end
-      wait_all_accepted();
-      wait_cycles(20);
-
-      respond(blocked, 0, cycle + 4);
-      wait_cycles(12);
-      for (int k = 0; k < 120; k++) send(k % 2, new_request(hot[k % hot_count], 1, 0));
-      for (int h = 1; h <= hot_count; h++) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
-      response_edge = cycle + 24;
-      respond(target, 0, response_edge);
-
-      // Fourth hand-off of a hot line after the target's last response
-      bound_edge = 0;
-      bound_line = 0;
-      for (int h = 0; h < hot_count; h++) begin
-        int count = 0;
-        for (int k = h; k < parked.size(); k += hot_count) begin
-          wait_issued(parked[k], 200);
-          if (parked[k].flit_cycle > response_edge) count++;
-          if (count == handoffs_allowed + 1) begin
-            if (bound_edge == 0 || parked[k].flit_cycle < bound_edge) begin
-              bound_edge = parked[k].flit_cycle;
-              bound_line = h;
-            end
-            break;
+      response_edge = 0;
+      while (!(target.released && waiter.issued) && (response_edge == 0 || cycle < response_edge + feed_limit)) begin
+        if (response_edge == 0 && waiter.accepted && parked[$].accepted && parked[$ - 1].accepted) begin
+          for (int h = 0; h < hot_count; h++) respond(heads[h], h % RESPONSE_CHANNELS, cycle + 4 + h / RESPONSE_CHANNELS);
+          response_edge = cycle + 24;
+          respond(target, 0, response_edge);
+        end
+        for (int p = 0; p < 2; p++) begin
+          while (pending[p].size() < 2) begin
+            offered.push_back(new_request(hot[turn % hot_count], 1, 0));
+            send(p, offered[$]);
+            turn++;
           end
         end
+        wait_cycles(1);
       end
-      if (trace && waiter.issued) begin
-        $display("trace %0d hand-off sharing one slot: entries %0d and %0d, release %0d and waiter flit %0d cycles after the last response, fourth hot hand-off %0d",
-                 cycle, blocked.index, target.index, target.release_cycle - response_edge, waiter.flit_cycle - response_edge,
-                 bound_edge - response_edge);
+
+      // Bound from V's last response
+      wait_released(target);
+      wait_issued(waiter);
+      release_cycles = target.release_cycle - response_edge;
+      flit_cycles = waiter.flit_cycle - response_edge;
+      if (trace) begin
+        string entries = "";
+        foreach (heads[h]) entries = {entries, $sformatf(" %0d", heads[h].index)};
+        $display("trace %0d hand-off sharing one slot: X entry %0d, hot entries%s, V entry %0d, release %0d and waiter flit %0d cycles after the last response",
+                 cycle, blocked.index, entries, target.index, release_cycles, flit_cycles);
       end
-      if (bound_edge == 0) begin
-        fail("bench hot lines ran dry before the hand-off check");
-      end else begin
-        if (!target.released || target.release_cycle >= bound_edge) begin
-          fail($sformatf("tag %0d (entry %0d) not released before hand-off %0d of hot line %0d, %0d cycles after its last response",
-                         target.tag, target.index, handoffs_allowed + 1, bound_line, bound_edge - response_edge));
-        end
-        if (!waiter.issued || waiter.flit_cycle >= bound_edge) begin
-          fail($sformatf("waiter of tag %0d (entry %0d) not issued before hand-off %0d of hot line %0d, %0d cycles after the last response, with entry %0d blocked",
-                         target.tag, target.index, handoffs_allowed + 1, bound_line, bound_edge - response_edge, blocked.index));
+      if (release_cycles > bound || flit_cycles > bound) begin
+        fail($sformatf("tag %0d (entry %0d) released %0d and its waiter issued %0d cycles after its last response, at most %0d allowed, with entry %0d blocked",
+                       target.tag, target.index, release_cycles, flit_cycles, bound, blocked.index));
+      end
+      for (int k = hot_count - 1; k < offered.size(); k += hot_count) begin
+        if (offered[k].issued && offered[k].flit_cycle < waiter.flit_cycle && offered[k].index != heads[hot_count - 1].index) begin
+          fail($sformatf("bench line H%0d took a new entry on link 0 before the hand-off check", hot_count - 1));
+          break;
         end
       end
       if (blocked.released || blocked_waiter.issued) begin
@@ -332,16 +347,17 @@
                        blocked.index));
       end
 
-      // Limit raised, blocked entry drains
+      // Limit raised, X's waiter leaves, registers back to their defaults
       reg_write(REG_CREDIT_LIMIT0 + 12, DEFAULT_CREDIT_LIMIT);
       wait_released(blocked_waiter);
       wait_quiescent();
-      reg_write(REG_CREDIT_LIMIT0, DEFAULT_CREDIT_LIMIT);
       reg_write(REG_REGION0, DEFAULT_REGION);
       reg_write(REG_REGION0 + 12, DEFAULT_REGION);
       reg_write(REG_WAITER_CAP, DEFAULT_WAITER_CAP);
       partner.leave_delay = leave_delay;
-      foreach (lines[h]) partner.automatic_responses(lines[h]);
+      partner.automatic_responses(blocked.address);
+      partner.automatic_responses(target.address);
+      foreach (hot[h]) partner.automatic_responses(hot[h]);
       model.park_floor_check = 1'b1;
       model.handoff_check = 1'b1;
     endtask
