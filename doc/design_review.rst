@@ -82,9 +82,11 @@ the testbench's, named as the bench selects them, and model cases are in
      - ``credits`` (region full when a hand-off arrives)
    * - R6
      - Both ports offer requests that park for longer than the store can absorb.
-       Every parked request is written and read once through one single-port pair,
-       and a hand-off read takes the port ahead of a park write, so at most one
-       request parks every two cycles against the required one a cycle. One hot line
+       A parked request is written and read once through one single-port pair,
+       unless its hand-off takes it from the write buffer, and a hand-off read takes
+       the port ahead of a park write, so about one request parks every two cycles
+       (somewhat more where hand-offs take buffered waiters) against the required
+       one a cycle. One hot line
        also reaches the cap long before the store fills.
      - high
      - None, and the requirement is missed. One park a cycle, sustained, needs two

@@ -370,13 +370,16 @@ lookup, and takes its entry or parks, at the first edge after it enters the look
 register. A request that waits never blocks a later request to another line on the
 other port.
 
-The waiter store holds 256 parked requests in one single-port memory pair. Every
-parked request is written into it once and read from it once, and a hand-off read
-takes the port ahead of a park write, so parks and hand-offs share one access a
-cycle. While both ports offer requests that park, one request a cycle is accepted in
-a burst, for as long as no hand-off is read and the store and its write buffer have
-room. Sustained, at most one request parks every two cycles. The requirement of one
-request a cycle, sustained, while both requests park is therefore not met.
+The waiter store holds 256 parked requests in one single-port memory pair. A parked
+request is written into it once and read from it once, and a hand-off read takes the
+port ahead of a park write. A hand-off of a waiter whose park is still in the write
+buffer takes the buffered word, and that write is dropped. While both ports offer
+requests that park, one request a cycle is accepted in a burst, for as long as no
+hand-off is read and the store and its write buffer have room. While a hand-off is
+read in every cycle, no request parks. Sustained, about one request parks every two
+cycles, and somewhat more where hand-offs take waiters that are still in the write
+buffer. The requirement of one request a cycle, sustained, while both requests park
+is therefore not met.
 
 Link queues and credits
 -----------------------

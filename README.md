@@ -80,11 +80,13 @@ build whose final DEF is the same file).
 ## What is open
 
 - The requirement's sustained intake of one request a cycle while both requests park
-  is missed: 0.502 parks a cycle over a window of 1,024 parked requests. Every parked
-  request is written once and read once through the waiter store's single-port
-  256x64 pair, and a hand-off read takes the port ahead of a park write, so parks and
-  hand-offs share one access a cycle and the sustained rate cannot pass 0.5. The
-  burst of one a cycle is met. It stands in `signoff/pending`, and the interface note
+  is missed: 0.502 parks a cycle over a window of 1,024 parked requests (workload
+  run, lines backlogged below the cap, the store never full). A parked request is
+  written once and read once through the waiter store's single-port 256x64 pair,
+  unless its hand-off takes it from the write buffer, and a hand-off read takes the
+  port ahead of a park write. About one request parks every two cycles, and somewhat
+  more where hand-offs take waiters that are still in the write buffer. The burst of
+  one a cycle is met. It stands in `signoff/pending`, and the interface note
   (section "Admission"), the plan and design review row R6 state it.
 - The block has 54,157 cells at synthesis and places 63,722 logic cells in release
   1.3 (61,648 in 1.2, 62,105 in 1.1, 63,876 in 1.0.1), against the specification's
