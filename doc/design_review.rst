@@ -22,7 +22,8 @@ RTL change (round-robin release, a hand-off turn, and register read data held by
 load flag) against the requirements, the plan and the interface note, made
 independently of the change, with unit simulations of ``release_select`` and
 ``reg_port``. The
-RTL that the release 1.3 layout is built from takes its fixes. Each was run on the design as it then stood. Runs are
+RTL that the release 1.3 layout is built from takes its fixes. Row X5 was found in a
+simulation of release 1.3 after its release, and release 1.4 takes its fix. Each was run on the design as it then stood. Runs are
 the testbench's, named as the bench selects them, and model cases are in
 ``tests/cases``.
 
@@ -509,19 +510,31 @@ the testbench's, named as the bench selects them, and model cases are in
        lengthened the path from ``slot_ready`` to the hand-off select, by 176 ps in a
        synthesis of ``release_select`` alone.
      - medium (estimate)
-     - The turn update no longer depends on the selection. The release 1.3 layout is
-       timed in full.
-     - sign-off timing of release 1.3
+     - The hand-off order is kept in one bit for each pair of entries, which depends
+       on the waiting entries alone and never on the selection, and the hand-off
+       select is one AND-OR level over the candidates. The release 1.4 layout is timed
+       in full.
+     - sign-off timing of release 1.4
    * - X4
      - With the turn held on an entry whose waiter never gets a slot (a credit limit
        of 0 and a full region), the entries that went ahead were chosen by fixed
        priority from that entry, and entries far from it waited over 900 cycles in a
        unit simulation.
      - low
-     - Entries that go ahead take their own round-robin turn. The interface note
-       states the blocked case. The same unit simulation then hands off the far entry
-       after 9 cycles.
-     - ``credits`` (a hand-off beside a turn held by a credit limit of 0)
+     - Hand-offs go oldest first among the entries whose waiter has a slot ready, so
+       an entry whose waiter never gets a slot passes no other. The interface note
+       states the bound.
+     - ``credits`` (a hand-off beside an entry held by a credit limit of 0)
+   * - X5
+     - With the turn held on an entry whose waiter never gets a slot, the entries
+       that went ahead were chosen by a rotation over those with a slot ready in that
+       cycle. An entry that shared a one-slot region with a hot line found the slot
+       taken each time the rotation reached it, and was not handed off in 998 cycles.
+     - medium
+     - As X4. An entry is passed, in cycles in which its waiter has a slot ready, only
+       by entries that completed before it, each at most once.
+     - ``credits`` (a hand-off sharing a one-slot region with a hot line beside an
+       entry held by a credit limit of 0)
 
 Not reached by the review: changes of credit limits, region sizes, hash masks and
 caps while traffic runs, the register port under ``cfg_rst_n`` alone, and the change

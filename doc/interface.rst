@@ -327,21 +327,20 @@ Where requests meet
        be reserved for the waiter.
    * - Two entries with waiters complete in one cycle
      - One hand-off read is made a cycle, so the other entry's release and hand-off
-       wait. A turn passes over the entries in index order, wrapping to entry 0, and
-       stays on a completed entry with waiters until that entry is handed off. While
-       its waiter has no slot ready, entries whose waiters have one go ahead, in
-       round-robin order of entry index from the entry after the last one handed
-       off. A waiter has a slot ready when its VC region on its link has a free slot
-       after the slots already reserved, and the link's staging buffer could take a
-       full cycle of arrivals. A completed entry with waiters gets the turn once each
-       completed entry with waiters ahead of it in turn order, at most
-       ``CT_ENTRIES`` - 1 of them, has been handed off. It is then handed off in the
-       first cycle in which its waiter has a slot ready, unless it has gone ahead
-       earlier. While every waiter has a slot ready, it is handed off at most
+       wait. Hand-offs go oldest first: of the completed entries with waiters whose
+       waiter has a slot ready, the one that completed earliest is handed off, and of
+       those that completed in the same cycle the lower entry index. A waiter has a
+       slot ready when its VC region on its link has a free slot after the slots
+       already reserved, and the link's staging buffer could take a full cycle of
+       arrivals. In a cycle in which its waiter has a slot ready, a completed entry
+       with waiters is therefore either handed off or passed by an entry that
+       completed before it. Each such entry passes it at most once, because it
+       completes again later, so the entry is passed in at most ``CT_ENTRIES`` - 1
+       of those cycles. While every waiter has a slot ready, it is handed off at most
        ``CT_ENTRIES`` - 1 cycles later than it would be alone. An entry whose waiter
-       can get no slot (its VC's credit limit is 0 and its region is full) keeps the
-       turn until the limit is raised, and the others are then handed off in the
-       round-robin order alone.
+       can get no slot (its VC's credit limit is 0 and its region is full) keeps its
+       waiter until the limit is raised, and passes no other entry, so the same
+       bound holds for every other entry beside it.
    * - Register write during traffic
      - See the register table for when each write takes effect.
 

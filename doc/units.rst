@@ -25,8 +25,8 @@ Hierarchy
    * - ``u_ct``
      - ``conflict_table``
      - ``CT_ENTRIES`` entries, two lookups and two allocations a cycle, four response
-       decrements, waiter list pointers, ``release_select`` (release and hand-off
-       turns), hand-off control
+       decrements, waiter list pointers, ``release_select`` (release turn,
+       hand-off order), hand-off control
    * - ``u_ws``
      - ``waiter_store``
      - ``lo`` and ``hi`` (``sram_256x64_1rw``), next-pointer and VC array, free map,
