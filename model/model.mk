@@ -2,7 +2,7 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline release_order
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
@@ -11,7 +11,7 @@ MODEL_CC ?= cc
 
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 	@for name in $(MODEL_NAMES); do \
-	  printf '%-10s ' $$name; \
+	  printf '%-14s ' $$name; \
 	  grep -E '^[[:space:]]+[0-9]+ states' $(MODEL_BUILD)/$$name.log; \
 	done
 
