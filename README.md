@@ -117,9 +117,9 @@ build whose final DEF is the same file).
   In the sign-off's simulation of the routed netlist a change of `cfg_req` reaches the
   register port a `cfg_clk` cycle later than in RTL, so tests that time a reset from a
   register access measure the access first ([record](runs/release_1_3.rst)).
-- The protocol models choose the lower entry index for the release and the hand-off,
-  so the release and hand-off turns are checked by bench runs and unit simulations
-  only, not model-checked.
+- The release order model checks `release_select` at four entries only (five did not
+  finish in 15 minutes); the bound at 32 entries rests on the interface note's
+  argument and the bench cases.
 - The kit has one set of extraction rules, so the slow and fast corners differ in
   their libraries alone, with no minimum or maximum RC. The place-and-route tool's own
   extractor gives 7% more net capacitance than OpenROAD's on the same rules (131.9
@@ -152,7 +152,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 | `make view-sdc-compare` | the stand-alone constraints against the source constraints and the flow's final report |
 | `make extraction-compare` | the place-and-route tool's own extraction against the flow's by layer, and the flow's SPEF against a sign-off run's |
 | `make rule-probe`, `make rule-probe-layout` | extraction of probe patterns and of the routed layout with the kit's and the derived rules |
-| `make model` | the two protocol models (Debian package rumur; outside CI) |
+| `make model` | the two protocol models and the release order model (Debian package rumur; outside CI) |
 | `make bench` | every testbench run in the simulator |
 
 The project's own checks, each seen to fail on a bad input in `tests/cases/` or on a
