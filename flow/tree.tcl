@@ -478,7 +478,9 @@ set order [concat [lrange $core_order 0 $head-1] [leaf_order $register_leaves -i
 
 # A synchronizer's first stage takes its source's value at the last shift
 # edge, and the tester sets that value through the flop after the source on
-# the chain. A second stage there would tie the two, so it moves one place on.
+# the chain. A second stage or a core reset register there would tie the two,
+# so that a load could not hold the core in reset with the handshake quiet,
+# and it moves one place on.
 set second_stages {}
 set first_stage_sources {}
 foreach inst [$block getInsts] {
@@ -519,8 +521,9 @@ foreach inst [$block getInsts] {
   }
 }
 for {set index 0} {$index < [llength $order] - 1} {incr index} {
+  set next_name [[lindex $order $index+1 0] getName]
   if {[[lindex $order $index 0] getName] in $first_stage_sources
-      && [[lindex $order $index+1 0] getName] in $second_stages} {
+      && ($next_name in $second_stages || [regexp {^rst_\w+_n\$} $next_name])} {
     if {$index + 2 < [llength $order]} {
       set order [lreplace $order $index+1 $index+2 [lindex $order $index+2] [lindex $order $index+1]]
     } else {
