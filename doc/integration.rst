@@ -6,6 +6,53 @@ processor, one instance for each home-agent cluster. It uses M1 to M7 only, and 
 chip keeps one M7 track in three across it for its own routing. What is seen at the
 ports and registers is specified in "Soldotna-MIS interface".
 
+Release 1.4
+-----------
+
+Release 1.4 changes function inside the block: the order in which completed entries
+with waiters are handed off (see "Soldotna-MIS interface", section "Where requests
+meet"). For chip integration:
+
+- Unchanged: the ports, the outline (134.784 x 215.730 um), the pins and their
+  positions, the reserved M7 tracks, the supply straps and feed points. The abstract
+  (``soldotna.lef``), ``pin_order.csv`` and ``feed_points.csv`` written by ``make
+  views`` equal those of release 1.3 byte for byte (compared on a first layout of the
+  1.4 RTL, whose flow up to the clock tree is the release's; the one flow change of
+  1.4 acts at the clock tree and moves no pin or strap).
+- Unchanged: the registers and what software sees.
+- Changed: the scan chains (16 chains of 789 flops and one lockup latch,
+  ``scan_chains.csv``), the timing views, netlist, SPEF and GDS, and the block's clock
+  latency, which is about 30 ps shorter at SS. A chip tree balanced to the 1.3 views
+  must be balanced again to the 1.4 views.
+
+.. list-table:: Rising ``clk`` latency at the block's clock pins, SS, from the hand-off SPEF (ps)
+   :header-rows: 1
+
+   * - Pins
+     - 1.3, earliest, mean, latest
+     - 1.4, earliest, mean, latest
+   * - ``clk`` registers
+     - 310.5, 326.1, 344.4
+     - 281.9, 292.9, 312.1
+   * - registers on port paths
+     - 313.2, 323.6, 337.5
+     - 282.0, 291.5, 303.7
+   * - memories' clock pins
+     - 306.6, 323.3, 334.9
+     - 269.5, 290.4, 299.9
+   * - ``cfg_clk`` registers
+     - 302.6, 326.6, 329.1
+     - 264.7, 290.1, 291.8
+
+The SS timing view's log gives the ``clk`` latency range with the derates as 223.6 to
+300.8 ps (253.9 to 329.8 ps in 1.3), and that of ``cfg_clk`` as 223.7 to 286.2 ps
+(257.8 to 323.3 ps). At FF the ``clk`` registers lie at 170.4 to 191.8 ps, mean
+179.4 ps (190.4 to 210.6 ps, mean 200.6 ps, in 1.3), and the memories' clock pins from
+165.9 ps.
+
+What changed inside the block, and the runs that sign it off, are in "Soldotna-MIS
+releases", section "Release 1.4".
+
 Release 1.3
 -----------
 

@@ -1,6 +1,121 @@
 Soldotna-MIS releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 mends one fault in function that a simulation of release 1.3 found: a
+completed entry with waiters could wait without bound for its hand-off beside an entry
+whose waiter can get no slot. The RTL is that of commit ``a6bfbcf``, the flow that of
+commit ``1ade560``, and the layout is ``rtl14`` (run record "Release 1.4"). The die,
+the macro places, the pins and the supply grid are those of release 1.3.
+
+What changed, and why:
+
+- The hand-off goes oldest first: a completed entry with waiters is handed off once
+  no entry that started waiting before it has a slot ready. In release 1.3 a turn
+  stayed on an entry until it was handed off and the others went ahead in a rotation
+  over the entries whose slot was ready in that cycle. An entry whose waiter can never
+  get a slot (a credit limit of 0) held the turn for good, and the rotation passed an
+  entry whose one-slot region had just been taken by another entry's hand-off each
+  time it reached it. Now an entry whose waiter has a slot ready is passed only by
+  entries that started waiting before it, each at most once (at most ``CT_ENTRIES`` -
+  1 passes), and an entry whose waiter can get no slot passes no other ("Soldotna-MIS
+  interface", section "Where requests meet"; design review row X5).
+- The interface note's row "Two entries with waiters complete in one cycle" and the
+  plan's hot-line bound state that bound, beside an entry whose waiter can get no slot
+  too.
+- A new ``credits`` case, a hand-off that shares a one-slot region with a hot line
+  beside an entry held by a credit limit of 0, fails on release 1.3 (release 1,013 and
+  waiter 1,017 cycles after the last response, against a bound of 20) and passes on
+  1.4 (5 and 9). A new model checks the hand-off and release selection cycle by cycle
+  at four entries (``make model``).
+- At the clock tree stage the scan order also moves a core reset register out of the
+  place after a synchronizer's source on a chain, as it already moved a second stage,
+  so that the mode change check finds a load that holds the core in reset with a write
+  in flight.
+- The interface note, the plan and design review row R6 state the sustained park rate
+  as the design gives it: no request parks while a hand-off is read every cycle, and
+  about one parks every two cycles sustained, somewhat more where hand-offs take
+  waiters that are still in the write buffer.
+
+The abstract, the pin order file and the feed points equal those of release 1.3 byte
+for byte (compared on a first layout of the 1.4 RTL; the flow change acts at the clock
+tree). The scan chains, the block's clock latency and the views changed (see
+"Soldotna-MIS integration notes", section "Release 1.4").
+
+Runs: the release run ``release_1_4`` (``make signoff`` with ``--record`` on the
+release commit ``1ade560`` in a clean clone with an empty ``build`` link), which wrote
+``runs/signoff.csv``, and ``make ci`` from a clean clone of the same commit with an
+empty home folder (11 of 11 steps).
+
+.. list-table:: Figures that moved: sign-off's from ``release_1_3`` and ``release_1_4``, cell counts from ``make cell-account``, clock arrivals from ``make clock-skew`` with the hand-off SPEF
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - Synthesized cells, of them flip-flops
+     - 54,157, 12,194
+     - 55,986, 12,626
+     - +1,829, +432
+   * - Logic cells as placed
+     - 63,722
+     - 65,300
+     - +1,578 (+2.5%)
+   * - Setup slack, functional SS
+     - +77.1 ps
+     - +87.0 ps
+     - +9.9 ps
+   * - Hold slack, FF (both modes)
+     - +13.1 ps
+     - +12.6 ps
+     - -0.5 ps
+   * - ``clk`` registers, earliest to latest at SS
+     - 310.5 to 344.4 ps
+     - 281.9 to 312.1 ps
+     - span -3.7 ps
+   * - Memories' earliest clock pin before the registers', SS
+     - 3.9 ps
+     - 12.4 ps
+     - +8.5 ps
+   * - Clock skew and port register skew, sign-off
+     - 31.4, 12.4 ps
+     - 27.4, 9.7 ps
+     - -4.0, -2.7 ps
+   * - Cell area without the memories
+     - 10,215 um2
+     - 10,490 um2
+     - +2.7%
+   * - Power, bench workload at SS
+     - 72.87 mW
+     - 73.30 mW
+     - +0.6%
+
+The worst setup path in sign-off is again the request input into the address hash
+(``req0_data[0]`` to ``u_in0.main_hash[2]``). Intake, park burst, steady park, release
+loop, empty-queue issue, coverage, mutants, the die and the static drop did not move.
+
+What is open
+~~~~~~~~~~~~
+
+- The sustained intake of one request a cycle while both requests park is missed:
+  0.502 parks a cycle, because parks and hand-offs share the waiter store's single-port
+  pair (``signoff/pending``; "Soldotna-MIS interface", section "Admission"). The
+  release is therefore SIGNOFF OPEN, not signed off.
+- The block places 65,300 logic cells, 39% over the specification's planned size of
+  about 47,000; the account is in "Soldotna-MIS plan", section "Cells as placed".
+- The waiter store's memory clock pins come 12.4 ps before the earliest register at
+  SS, and 4.5 ps at FF.
+- The tree stage's passes do not settle on one tree (design review row W4).
+- ``make view-sdc-compare`` fails against the flow's own final report on two figures
+  (run record "Hand-off constraints that stand alone", section "Release 1.4").
+- The bench's register port monitor is about one ``cfg_clk`` cycle stricter than the
+  interface note across a core reset; no run places a reset where this shows.
+- The release order model checks four entries only; the bound at 32 entries rests on
+  the interface note's argument and the bench cases.
+
 Release 1.3
 -----------
 
@@ -104,8 +219,8 @@ What is open
 ~~~~~~~~~~~~
 
 - The sustained intake of one request a cycle while both requests park is missed:
-  0.502 parks a cycle, because every parked request is written and read once through
-  the waiter store's single-port pair (``signoff/pending``; "Soldotna-MIS interface",
+  0.502 parks a cycle, because parks and hand-offs share the waiter store's single-port
+  pair (``signoff/pending``; "Soldotna-MIS interface",
   section "Admission"). The release is therefore SIGNOFF OPEN, not signed off.
 - The block places 63,722 logic cells, 36% over the specification's planned size of
   about 47,000; the account is in "Soldotna-MIS plan", section "Cells as placed".

@@ -7,7 +7,102 @@ constraints read as sign-off reads them. Setup is taken at SS and hold at FF. Ea
 session also gives its worst slack of both kinds, and compares it with the flow's
 final report and with sign-off's figures for that mode and corner. Paths through the
 memories rest on their typical-only views and are estimates. The layouts are read
-below from the newest, release 1.3, back to release 1.0.1.
+below from the newest, release 1.4, back to release 1.0.1.
+
+Release 1.4
+-----------
+
+Layout ``rtl14``, with the parasitics and figures of the release run ``release_1_4``
+(setup +87.0 ps at SS, hold +12.6 ps at FF). Every session reached all 12,636 register
+clock pins.
+
+.. code-block:: text
+
+   worst                func SS setup: slack 80.9 ps
+       start u_reg.g_counter[6].u_counter.count[0]$_DFF_P_/QN, clock arrives at 292.6 ps
+       end   u_reg.g_counter[6].u_counter.count[17]$_DFF_P_/D, clock arrives at 250.4 ps
+   compare func SS setup: flow 80.9 ps, sign-off 87.0 ps, this session 80.9 ps, flow less sign-off -6.1 ps
+   worst                func FF hold: slack 12.6 ps
+       start cfg_wdata[10]
+       end   u_reg.u_handshake.held_wdata[10]$_DFFE_PP_/D, clock arrives at 163.5 ps
+   compare func FF hold: flow 12.7 ps, sign-off 12.6 ps, this session 12.6 ps, flow less sign-off +0.1 ps
+
+The flow's timer finds a path between two bits of the event counter of link 0's
+issued flits worst at SS. Sign-off times that path at +90.4 ps, and its worst is the request input
+into the address hash (``req0_data[0]`` to ``u_in0.main_hash[2]``, +87.0 ps), which
+this session times at +86.5 ps. The two timers were not compared further on the
+counter path. The worst hold path at FF is the register port's write data input, in
+both modes. Paths through the new hand-off order do not appear among the worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Budget (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Worst setup path
+   * - requests ``req*``
+     - in
+     - 500
+     - +86.5
+     - +21.8
+     - ``req0_data[0]`` to ``u_in0.main_hash[2]``
+   * - requests ``req*``
+     - out
+     - 500
+     - +413.9
+     - +58.1
+     - ``u_in0.req_ready`` to ``req0_ready``
+   * - releases ``rel*``
+     - out
+     - 500
+     - +302.1
+     - +78.8
+     - ``u_rel.rel_data[5]`` to ``rel_data[5]``
+   * - link channels ``lnk*``
+     - out
+     - 650
+     - +203.9
+     - +30.4
+     - ``u_lq0.lnk_data[63]`` to ``lnk0_data[63]``
+   * - credits ``crd*``
+     - in
+     - 600
+     - +325.9
+     - +30.9
+     - ``crd1_return[2]`` to ``u_lq1.g_credit[2].u_credit.returned``
+   * - responses ``rsp*``
+     - in
+     - 600
+     - +340.9
+     - +27.6
+     - ``rsp3_valid`` to ``u_rsp.sampled_valid[3]``
+   * - register port ``cfg_*``
+     - in
+     - 4000
+     - +5746.9
+     - +12.6
+     - ``cfg_addr[3]`` to ``u_reg.u_handshake.held_word[1]``
+   * - register port ``cfg_*``
+     - out
+     - 4000
+     - +5786.8
+     - +38.7
+     - ``u_reg.u_handshake.cfg_rdata[8]`` to ``cfg_rdata[8]``
+   * - into the memories
+     -
+     -
+     - +133.2
+     - +22.7
+     - ``u_lq2.u_staging.read_pointer[1]`` to ``u_lq2.lo`` ``wdata_in[60]``
+   * - out of the memories
+     -
+     -
+     - +119.6
+     - +177.4
+     - ``u_lq0.hi`` ``rdata_out[11]`` to ``u_lq0.uncorrectable``
 
 Release 1.3
 -----------

@@ -75,8 +75,8 @@ They are not kept in the project.
 The workload's steady park figure was the intake of a batch to hot lines (0.798) and
 is now parks a cycle over a window of 1,024 accepted requests, all of which park,
 with no line at its cap, no line below one waiter and the store never full, each
-condition checked every cycle. It reads 0.502, against the requirement's 1.0: every
-parked request is written and read once through the waiter store's single-port pair.
+condition checked every cycle. It reads 0.502, against the requirement's 1.0: parks
+and hand-offs share the waiter store's single-port pair.
 It stands in ``signoff/pending`` as a miss (interface note, section "Admission").
 
 ``make bench`` on the RTL of release 1.3 passes all 12 runs with intake 2.000 (links

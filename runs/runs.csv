@@ -34,3 +34,6 @@ route_balanced,final,0.100,0.000,0.012,0,0,13809,release 1.2: a clean clone rebu
 rtl13_first,final,0.057,0.000,0.013,n/a,n/a,n/a,release 1.3 trial on the first RTL change (b69fd64): tree stage 62.1 ps short on a clock gate's test enable and repaired at routing; read-only probes then found rows X1 to X4 so the RTL changed again
 rtl13,final,0.079,0.000,0.013,0,0,14029,release 1.3: RTL of dc054d9 on the unchanged flow of 4a98e00; 63722 logic cells as placed; clk registers span 33.9 ps at SS; final netlist equal to the RTL
 rtl13,final,0.077,0.000,0.013,0,0,14029,release 1.3: make signoff with --record on 0a2d4b7 from a clean clone rebuilt this layout exactly: SIGNOFF OPEN with every check passing and only the steady park goal open (0.502 against 1.0; pending); runs/signoff.csv rewritten (run release_1_3)
+rtl14_first,final,0.056,0.000,0.013,0,0,n/a,release 1.4 trial: RTL of a6bfbcf (oldest-first hand-off) on the flow of 4a98e00; 65412 logic cells; a whole sign-off in the work tree passed all but the steady park goal and the record comparison; own mode change check failed (core reset register after a synchronizer source on chain 6) so the scan order changed
+rtl14,final,0.081,0.000,0.013,0,0,14304,release 1.4: RTL of a6bfbcf on the flow of 1ade560 (scan order at the tree); 65300 logic cells as placed; clk registers span 30.2 ps at SS; final netlist equal to the RTL
+rtl14,final,0.087,0.000,0.013,0,0,14304,release 1.4: make signoff with --record on 1ade560 from a clean clone rebuilt this layout exactly: SIGNOFF OPEN with every check passing and only the steady park goal open (0.502 against 1.0; pending); runs/signoff.csv rewritten (run release_1_4)

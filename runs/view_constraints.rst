@@ -355,3 +355,29 @@ The worst functional path at SS is the request input into the address hash
 register-to-register path on which the two timers were 9.2 ps apart in release 1.2 is
 no longer the worst. The FF setup figures lie far from any bound. The differences
 were not traced.
+
+Release 1.4
+-----------
+
+``make view-sdc-compare`` on ``rtl14``, in the release run's build (``release_1_4``)
+after the run, failed on two figures. The generated constraints and the source
+constraints agree on every figure, and both equal sign-off's (setup +87.03 ps and hold
++35.43 ps in the functional mode at SS, hold +12.63 ps at FF). The flow's final report
+differs:
+
+.. code-block:: text
+
+   mode   corner figure                    flow    source     views
+   func   SS     setup                    80.90     87.03     87.03
+   func   FF     setup                   370.50    370.74    370.74
+   shift  FF     setup                  4906.20   4908.35   4908.35
+   FAIL func SS setup: views 87.033 ps, flow 80.900 ps
+   FAIL shift FF setup: views 4908.354 ps, flow 4906.200 ps
+   2 figures differ by more than 1.0 ps or are missing
+
+At SS the flow's timer finds the event counter of link 0's issued flits worst
+(``u_reg.g_counter[6].u_counter.count[0]`` to ``count[17]``, +80.9 ps), which the
+sign-off timer and the views time at +90.4 ps; both timers put the request input into
+the address hash at +86.5 and +87.0 ps (run record "Worst paths of the final layout",
+section "Release 1.4"). The 9.5 ps between the timers on the counter path, and the
+2.2 ps on the shift path at FF, far from any bound, were not traced.

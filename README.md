@@ -8,39 +8,40 @@ store, and issues them on four 112-bit links with three credited virtual channel
 each. It is one flat block on ASAP7 without M8 and M9, at 800 MHz, with ten SRAM
 macros.
 
-![Routed layout of run rtl13, release 1.3](runs/layout.png)
+![Routed layout of run rtl14, release 1.4](runs/layout.png)
 
-**Status: release 1.3, not signed off: SIGNOFF OPEN, with every check passing and one
-goal open.** `make signoff` on the release commit `0a2d4b7`, in a clean clone beside
+**Status: release 1.4, not signed off: SIGNOFF OPEN, with every check passing and one
+goal open.** `make signoff` on the release commit `1ade560`, in a clean clone beside
 the locked limits whose empty `build` link it filled from the committed files, with
 `--record` added so that it also wrote `runs/signoff.csv`, passed every check in both
 modes at SS, TT and FF, every corner extracted with the reduced stack's rules, and
-every own check (run `release_1_3`, [record](runs/release_1_3.rst)). The one open item
+every own check (run `release_1_4`, [record](runs/release_1_4.rst)). The one open item
 is the requirement's sustained intake of one request a cycle while both requests park:
 the waiter store's single-port memory pair gives 0.502, and the goal stands in
-`signoff/pending`. `make ci` passed 11 of 11 steps on the same commit from a clean
-clone with an empty home folder. The release note is [doc/release.rst](doc/release.rst).
-Release 1.2 (commit `0d561f4`) was signed off with the steady park rate recorded
-rather than held to one a cycle.
+`signoff/pending`, as in release 1.3. `make ci` passed 11 of 11 steps on the same
+commit from a clean clone with an empty home folder. The release note is
+[doc/release.rst](doc/release.rst). Release 1.2 (commit `0d561f4`) was signed off with
+the steady park rate recorded rather than held to one a cycle.
 
-Release 1.3 mends three faults in function that directed tests written from the
-interface note found in release 1.2, and a reading of the first change found four more
-in it (design review rows X1 to X4). Each new test fails on the RTL before its fix.
+Release 1.4 mends one fault in function that a simulation of release 1.3 found: a
+completed entry with waiters could wait without bound for its hand-off beside an entry
+whose waiter can get no slot (design review row X5). The hand-off now goes oldest
+first, and the new test fails on release 1.3.
 
-| Release 1.3 | Before | 1.3 | Test |
+| Release 1.4 | 1.3 | 1.4 | Test |
 |---|---|---|---|
-| Entry without waiters beside a stream of completions | not released while intake runs | released within `CT_ENTRIES` - 1 cycles of its uncontended time (6 cycles in the test) | bench `order` |
-| Entry with waiters beside six hot lines | not handed off while they run | handed off before any hot line's third hand-off | bench `order` |
-| Entry beside a turn held by a credit limit of 0 | waited 139 cycles (first change) | handed off after 10 to 11 cycles | bench `credits` |
-| Register read racing `rst_n` | returned the reset default | returns the value read | bench `core_reset` |
-| Read started with `clk` stopped in a core reset | returned the previous read's data (first change) | returns the register's value | bench `core_reset` |
-| Steady park intake, every request parking, lines below their cap | 0.798 measured as intake of a batch | 0.502 parks a cycle | bench `workload` |
-| Unread-input allowance of the structure check | whole snoop response buses | bits 31:7 only | sign-off structure |
+| Hand-off sharing a one-slot region with a hot line, beside an entry held by a credit limit of 0 | released 1,013 and waiter issued 1,017 cycles after the last response, once the hot traffic stopped | released after 5 cycles, waiter issued after 9 (bound 20) | bench `credits` |
+| Hand-off order, four entries, every slot readiness | an entry ready in four cycles passed four times | passed at most 3 times, by each other entry once | `make model` (release order model) |
+
+Release 1.3 mended three faults in function that directed tests written from the
+interface note found in release 1.2, and a reading of its first change found four more
+in it (design review rows X1 to X4); its tests are listed in its
+[record](runs/release_1_3.rst).
 
 ## Targets and results
 
-Figures come from the release run `release_1_3` on commit `0a2d4b7` (layout `rtl13`,
-built by the flow of commit `4a98e00`, RTL of commit `dc054d9`), whose main figures are
+Figures come from the release run `release_1_4` on commit `1ade560` (layout `rtl14`,
+built by the flow of commit `1ade560`, RTL of commit `a6bfbcf`), whose main figures are
 kept in `runs/signoff.csv` (written by the sign-off command's `--record`), unless the
 source says otherwise. Sign-off extracts every corner with the reduced stack's rules,
 and the hand-off SPEF is that same extraction. Figures that rest on the memories'
@@ -48,18 +49,18 @@ typical-only views (timing through them, power and IR drop) are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +77.1 ps (functional), +4.81 ns (shift) | sign-off slack, all modes and corners pass |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +13.1 ps at FF, +35.0 ps at SS, both modes | sign-off slack |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps setup uncertainty | 800 MHz, setup slack >= 0 | +87.0 ps (functional), +4.81 ns (shift) | sign-off slack, all modes and corners pass |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | +12.6 ps at FF, +35.4 ps at SS, both modes | sign-off slack |
 | Register clock, scan shift | 100 MHz each | met | sign-off slack |
-| Port budgets, drivers, loads | requirement 6 | held by the SDCs; worst port path of each group in [final_paths](runs/final_paths.rst), read on the layouts of releases 1.0.1, 1.2 and 1.3 | sign-off sdc, constrained, exceptions, clocks |
-| Utilization | 48% | 48.1% placed, 49.5% routed | `make check-floorplan`, sign-off |
+| Port budgets, drivers, loads | requirement 6 | held by the SDCs; worst port path of each group in [final_paths](runs/final_paths.rst), read on the layouts of releases 1.0.1, 1.2, 1.3 and 1.4 | sign-off sdc, constrained, exceptions, clocks |
+| Utilization | 48% | 49.1% placed, 50.5% routed | `make check-floorplan`, sign-off |
 | Outline | 1.6:1, long edges east and west; goal at most 29,350 um2 | 134.784 x 215.730 um (1.601), 29,077 um2, core 28,325 um2 | `make check-floorplan`, sign-off goals |
-| Static IR drop per rail | <= 3% (18.9 mV) | 9.95 mV (1.58%), worse rail | sign-off ir |
-| Power, bench workload at SS | recorded | 72.9 mW | sign-off power |
-| Clock skew, port register skew | port skew <= 62.5 ps | 31.4 ps, 12.4 ps | sign-off clocks |
-| Scan | 16 chains, clock gating, synchronous reset | 16 chains of 762 flops, 1,315 clock gates | `make check-floorplan`, synthesis |
+| Static IR drop per rail | <= 3% (18.9 mV) | 9.94 mV (1.58%), worse rail | sign-off ir |
+| Power, bench workload at SS | recorded | 73.3 mW | sign-off power |
+| Clock skew, port register skew | port skew <= 62.5 ps | 27.4 ps, 9.7 ps | sign-off clocks |
+| Scan | 16 chains, clock gating, synchronous reset | 16 chains of 789 flops, 1,303 clock gates | `make check-floorplan`, synthesis |
 | GDS layers | nothing on M8, M9 or a reserved M7 track | none | `make check-gds` |
-| Cells | about 47,000 | 54,157 at synthesis; 63,722 logic cells as placed (61,648 in 1.2) | sign-off size, `make cell-account` on `rtl13`, see `doc/plan.rst` |
+| Cells | about 47,000 | 55,986 at synthesis; 65,300 logic cells as placed (63,722 in 1.3) | sign-off size, `make cell-account` on `rtl14`, see `doc/plan.rst` |
 | Intake, links in turn | 2.0 a cycle | 2.000 | bench `workload` |
 | Intake, links at random | recorded | 1.990 | bench `workload` |
 | Park intake, burst | 1.0 a cycle | 1.015 | bench `workload` |
@@ -69,13 +70,13 @@ typical-only views (timing through them, power and IR drop) are estimates.
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-Own checks on the release layout, run `release_1_3`: the extraction rules check, SLVT
-share 0% (RVT 50,041 and LVT 13,681 of 63,722 cells), clock skew of the `clk`
-registers 33.9 ps at SS and 20.2 ps at FF from the hand-off SPEF, and the floorplan,
+Own checks on the release layout, run `release_1_4`: the extraction rules check, SLVT
+share 0% (RVT 46,535 and LVT 18,765 of 65,300 cells), clock skew of the `clk`
+registers 30.2 ps at SS and 21.5 ps at FF from the hand-off SPEF, and the floorplan,
 abstract, scan shift through 16 chains, mode change, four-state reset run, GDS layers
 and pin order table all passing. `make final-equivalence`, which is not part of `make
-signoff`, proves the same final netlist equal to the RTL (EQUIVALENT, in a work tree's
-build whose final DEF is the same file).
+signoff`, proves the same final netlist equal to the RTL with `scan_en` held at 0
+(EQUIVALENT, run on the release run's build after it).
 
 ## What is open
 
@@ -88,29 +89,31 @@ build whose final DEF is the same file).
   more where hand-offs take waiters that are still in the write buffer. The burst of
   one a cycle is met. It stands in `signoff/pending`, and the interface note
   (section "Admission"), the plan and design review row R6 state it.
-- The block has 54,157 cells at synthesis and places 63,722 logic cells in release
-  1.3 (61,648 in 1.2, 62,105 in 1.1, 63,876 in 1.0.1), against the specification's
-  planned 47,000 (36% over as placed). `doc/plan.rst` accounts for every placed cell
-  by class and stage. Release 1.3 adds 894 cells at synthesis for the release and
-  hand-off turns, and its layout more setup repair logic, hold buffers and tree
-  buffers than 1.2; no class was recovered. The classes that limit the count are
-  design repair (4,257 buffers), setup repair (4,474 cells of rebuilt cones) and the
-  inverters on QN (4,803), which were not recovered: storing a register's complement
-  saved no area and fails sign-off's check of the netlist against the RTL
+- The block has 55,986 cells at synthesis and places 65,300 logic cells in release
+  1.4 (63,722 in 1.3, 61,648 in 1.2, 62,105 in 1.1, 63,876 in 1.0.1), against the
+  specification's planned 47,000 (39% over as placed). `doc/plan.rst` accounts for
+  every placed cell by class and stage. Release 1.4 adds 1,829 cells at synthesis for
+  the hand-off order (496 flops of pairwise age in place of 64 of turns, and the logic
+  that reads them); its layout needs fewer hold and tree buffers than 1.3 and a few
+  more design repair buffers; no class was recovered. The classes that limit the count
+  are design repair (4,572 buffers), setup repair (4,360 cells of rebuilt cones) and
+  the inverters on QN (5,163), which were not recovered: storing a register's
+  complement saved no area and fails sign-off's check of the netlist against the RTL
   ([record](runs/register_polarity.rst)). The die stays.
-- The memories' earliest clock pin (the waiter store) comes 3.9 ps before the
-  earliest register at SS (6.0 ps in 1.2), against the plan's wish that they lie
-  within the registers' range. The paths through the memories hold +115.8 ps of setup
-  into them and +119.5 ps out of them at SS, and +24.5 ps of hold into them at FF
-  ([final paths](runs/final_paths.rst)).
+- The memories' earliest clock pin (the waiter store) comes 12.4 ps before the
+  earliest register at SS (3.9 ps in 1.3) and 4.5 ps before it at FF, against the
+  plan's wish that they lie within the registers' range. The paths through the
+  memories hold +133.2 ps of setup into them and +119.6 ps out of them at SS, and
+  +22.7 ps of hold into them at FF ([final paths](runs/final_paths.rst)).
 - The tree stage's three passes, each told the gate delays that the one before
   measured, do not settle on one tree; the last stands (run record "Clock structure
   for release 1.2", design review row W4).
-- `make view-sdc-compare` fails against the flow's own final report on three figures
-  of release 1.3 (functional setup at SS and FF, shift setup at FF, by 1.5, 1.3 and 5.6
-  ps, against a bound of 1.0 ps); the views equal the source constraints and sign-off
-  ([record](runs/view_constraints.rst), section "Release 1.3"). The differences lie
-  between the two timers and were not traced.
+- `make view-sdc-compare` fails against the flow's own final report on two figures
+  of release 1.4 (functional setup at SS by 6.1 ps and shift setup at FF by 2.2 ps,
+  against a bound of 1.0 ps); the views equal the source constraints and sign-off
+  ([record](runs/view_constraints.rst), section "Release 1.4"). At SS the flow's timer
+  finds an event counter path 9.5 ps worse than sign-off does; the difference lies
+  between the two timers and was not traced.
 - The bench's register port monitor fails an acknowledge that rises four `cfg_clk`
   edges into a core reset, about one cycle stricter than the interface note allows; in
   RTL a reset 4 to 6 `clk` edges after an access trips it, and no run places one there.
@@ -145,7 +148,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (12 minutes to build from a clean clone, 70 to sign off on four cores and 8 for the own checks in run `release_1_3`) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (11 minutes to build from a clean clone, 40 to sign off on four cores and 6 for the own checks in run `release_1_4`) |
 | `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
 | `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
 | `make clock-skew`, `make clock-gates` | clock arrival by group at SS and FF (`SKEW_STAGE`), and every clock gate's enable slack and depth with its clock arrivals (`GATES_STAGE`, `GATES_CLOCKS`) |
@@ -167,15 +170,16 @@ mode on the routed netlist, checked against the reference model), `xcheck` (a
 four-state simulation in which no control output is unknown after reset) and
 `clock-skew`. `make signoff` runs them all after the sign-off command.
 
-The RTL was frozen at commit `b5dfc9f`. Four changes have been made since: commit
+The RTL was frozen at commit `b5dfc9f`. Five changes have been made since: commit
 `55cf1aa`, for design review rows S1 and S6 (credits counted on the block's side, and
-a safe stop after a fatal error), commit `c2f549f`, for row S7 (the intake enable
+a safe stop after a fatal error); commit `c2f549f`, for row S7 (the intake enable
 resets to 0, so no request is accepted after a reset until software has written the
-credit limits), and commits `b69fd64` and `dc054d9` for release 1.3, for the bench
-cases in `order`, `core_reset` and `credits` above and design review rows X1 to X4
-(round-robin release and hand-off selection, and a register port that makes each
-access once across a core reset). Later RTL changes name the report, review or
-failing test that asks for them.
+credit limits); commits `b69fd64` and `dc054d9` for release 1.3, for its bench cases
+in `order`, `core_reset` and `credits` and design review rows X1 to X4 (round-robin
+release selection, and a register port that makes each access once across a core
+reset); and commit `a6bfbcf` for release 1.4, for the bench case in `credits` above
+and design review row X5 (oldest-first hand-off). Later RTL changes name the report,
+review or failing test that asks for them.
 
 ## Documents
 
@@ -184,5 +188,5 @@ failing test that asks for them.
 - `doc/units.rst`: units, instance names and the signals between them
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for chip integration, with the pin order table
-- `doc/release.rst`: releases 1.0 to 1.3
+- `doc/release.rst`: releases 1.0 to 1.4
 - `runs/`: the run table `runs.csv` and a record of each run that decided something
