@@ -375,10 +375,11 @@ port ahead of a park write. A hand-off of a waiter whose park is still in the wr
 buffer takes the buffered word, and that write is dropped. While both ports offer
 requests that park, one request a cycle is accepted in a burst, for as long as no
 hand-off is read and the store and its write buffer have room. While a hand-off is
-read in every cycle, no request parks. Sustained, about one request parks every two
-cycles, and somewhat more where hand-offs take waiters that are still in the write
-buffer. The requirement of one request a cycle, sustained, while both requests park
-is therefore not met.
+read in every cycle, no park is written into the memory, so requests park only while
+the write buffer has room, and a hand-off of a buffered waiter makes room. Sustained,
+about one request parks every two cycles, and somewhat more where hand-offs take
+waiters that are still in the write buffer. The requirement of one request a cycle,
+sustained, while both requests park is therefore not met.
 
 Link queues and credits
 -----------------------

@@ -35,9 +35,11 @@ What changed, and why:
   so that the mode change check finds a load that holds the core in reset with a write
   in flight.
 - The interface note, the plan and design review row R6 state the sustained park rate
-  as the design gives it: no request parks while a hand-off is read every cycle, and
-  about one parks every two cycles sustained, somewhat more where hand-offs take
-  waiters that are still in the write buffer.
+  as the design gives it: while a hand-off is read in every cycle, no park is written
+  into the memory, so requests park only while the write buffer has room, and a
+  hand-off of a buffered waiter makes room; about one request parks every two cycles
+  sustained, somewhat more where hand-offs take waiters that are still in the write
+  buffer.
 
 The abstract, the pin order file and the feed points equal those of release 1.3 byte
 for byte (compared on a first layout of the 1.4 RTL; the flow change acts at the clock
