@@ -59,6 +59,83 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# STRAP ENDS
+# The grid generator trims each strap to its last via, so a strap that ends on
+# a strap of the layer above stops flush with the via's cut. The kit's rules ask
+# the lower metal to enclose the cut on two opposite sides (V5.M5.EN.1 and
+# V6.M6.EN.1, 11 nm); a strap no wider than its cut must then reach past the
+# cut's short edges. Each such strap end is drawn on along the strap's own track
+# until it encloses the cut.
+proc extend_strap_ends {layer_name cut_name enclosure} {
+  global dbu
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  set margin [expr {round($enclosure * $dbu)}]
+  set extended 0
+  foreach net_name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set cuts {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        foreach shape [$box getViaBoxes] {
+          if {[[$shape getTechLayer] getName] eq $cut_name} {
+            lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set vertical [expr {$y2 - $y1 > $x2 - $x1}]
+        lassign [list $x1 $y1 $x2 $y2] new_x1 new_y1 new_x2 new_y2
+        foreach cut $cuts {
+          lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+          if {$cut_x1 < $x1 || $cut_x2 > $x2 || $cut_y1 < $y1 || $cut_y2 > $y2} {
+            continue
+          }
+          if {$vertical} {
+            if {$cut_x1 - $x1 >= $margin && $x2 - $cut_x2 >= $margin} {
+              continue
+            }
+            set new_y1 [expr {min($new_y1, $cut_y1 - $margin)}]
+            set new_y2 [expr {max($new_y2, $cut_y2 + $margin)}]
+          } else {
+            if {$cut_y1 - $y1 >= $margin && $y2 - $cut_y2 >= $margin} {
+              continue
+            }
+            set new_x1 [expr {min($new_x1, $cut_x1 - $margin)}]
+            set new_x2 [expr {max($new_x2, $cut_x2 + $margin)}]
+          }
+        }
+        if {[list $new_x1 $new_y1 $new_x2 $new_y2] ne [list $x1 $y1 $x2 $y2]} {
+          set shape_type [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $layer $new_x1 $new_y1 $new_x2 $new_y2 $shape_type
+          puts [format "strap end: %s %s (%.3f %.3f) (%.3f %.3f) drawn to (%.3f %.3f) (%.3f %.3f)" \
+            $net_name $layer_name [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+            [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] [expr {$new_x1 / double($dbu)}] \
+            [expr {$new_y1 / double($dbu)}] [expr {$new_x2 / double($dbu)}] [expr {$new_y2 / double($dbu)}]]
+          incr extended
+        }
+      }
+    }
+  }
+  puts "strap ends: $extended $layer_name straps drawn on to enclose their $cut_name cuts"
+}
+foreach {layer_name cut_name} {M5 V5 M6 V6} {
+  extend_strap_ends $layer_name $cut_name $strap_cut_enclosure($layer_name)
+}
+
 # RESERVED M7 TRACKS
 # Blocked only once the grid stands. The grid generator keeps more than the
 # minimum spacing from a blockage and would drop every M7 strap beside one.

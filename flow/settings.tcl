@@ -79,6 +79,10 @@ set strap_pitch(M6) 5.376
 set strap_width(M7) 0.032
 set strap_pitch(M7) 5.376
 set m6_m7_cut_pitch {0.08 0.08}       ;# V6 cuts 0.045 um apart at least
+# Enclosure of a strap's via cuts by the strap, on two opposite sides, from
+# the kit's design rules V5.M5.EN.1 and V6.M6.EN.1
+set strap_cut_enclosure(M5) 0.011
+set strap_cut_enclosure(M6) 0.011
 set feed_pitch_x 10.752
 set feed_pitch_y 10.752
 set feed_size 0.288
