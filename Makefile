@@ -82,7 +82,7 @@ CI_PLACE_TARGET ?= place
 CI_PLACED_DEF ?= build/pnr/place.def
 CI_PLACED_NETLIST ?= build/pnr/place.v
 CI_STEPS := tool-versions ci-bench synth equivalence ci-place ci-equivalence ci-early ci-floorplan \
-	check-abstract-case check-stack-rules check-stack-rules-case
+	check-abstract-case check-vias-case check-stack-rules check-stack-rules-case
 
 include tools/tools.mk
 
@@ -141,7 +141,7 @@ power-sources: $(PNR_DIR)/7_detail.odb
 # The layout to GDS and views, the sign-off command, then the project's own
 # checks. Each runs even when an earlier one fails.
 
-SIGNOFF_CHECKS := check-stack-rules check-floorplan check-gds check-abstract check-pin-order-table check-vt scan-shift \
+SIGNOFF_CHECKS := check-stack-rules check-floorplan check-gds check-vias check-abstract check-pin-order-table check-vt scan-shift \
 	mode-change xcheck clock-skew
 
 .PHONY: signoff

@@ -70,7 +70,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 
 # TARGETS
 
-.PHONY: cts route eco final gds views check-gds check-gds-case check-vt check-vt-case clock-skew
+.PHONY: cts route eco final gds views check-gds check-gds-case check-vias check-vias-case check-vt check-vt-case \
+	clock-skew
 
 cts: $(PNR_DIR)/8_cts.odb
 
@@ -105,6 +106,30 @@ check-gds-case:
 	@sort $(GDS_CASE).expected | diff - $(VIEW_DIR)/cases/check_gds.found \
 		|| { echo "the GDS check missed or added faults on the bad case"; exit 1; }
 	@echo "GDS check failed the bad case as expected"
+
+# VIA ENCLOSURE CHECK
+# Every via of the GDS, over the whole die, against the kit's rules of
+# enclosure on two opposite sides. The kept bad case holds straps and a wire
+# that end too close to their cuts, beside ones that pass, and must fail with
+# exactly its listed faults.
+
+VIA_CASE := tests/cases/via_faults
+
+check-vias: $(PNR_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_vias.py $< --top $(TOP) --every-layer
+
+check-vias-case: $(TECH_LEF)
+	@mkdir -p $(VIEW_DIR)/cases
+	@$(PYTHON_EXE) flow/gds.py --def $(VIA_CASE).def --top via_faults --technology $(LAYER_MAP) \
+		--lef $(TECH_LEF) --output $(VIEW_DIR)/cases/via_faults.gds > $(VIEW_DIR)/cases/via_faults.log 2>&1 \
+		|| { tail -n 20 $(VIEW_DIR)/cases/via_faults.log; exit 1; }
+	@if $(PYTHON_EXE) scripts/check_vias.py $(VIEW_DIR)/cases/via_faults.gds --top via_faults \
+		> $(VIEW_DIR)/cases/check_vias.log 2>&1; then \
+		echo "the via enclosure check passed a bad case"; exit 1; fi
+	@grep '^FAIL' $(VIEW_DIR)/cases/check_vias.log | sed 's/ lack .*//' | sort > $(VIEW_DIR)/cases/check_vias.found
+	@sort $(VIA_CASE).expected | diff - $(VIEW_DIR)/cases/check_vias.found \
+		|| { echo "the via enclosure check missed or added faults on the bad case"; exit 1; }
+	@echo "via enclosure check failed the bad case as expected"
 
 # ABSTRACT CHECK
 # The abstract against the die, the netlist's ports, the pin order, the
