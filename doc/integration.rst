@@ -6,6 +6,22 @@ processor, one instance for each home-agent cluster. It uses M1 to M7 only, and 
 chip keeps one M7 track in three across it for its own routing. What is seen at the
 ports and registers is specified in "Soldotna-MIS interface".
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the supply grid's layout only: six M5 strap ends beside the
+waiter store's memories are 11 nm longer, so that every V5 cut is enclosed as the kit's
+rules ask (see "Soldotna-MIS releases", section "Release 1.4.1"). For chip integration:
+
+- Unchanged: the ports, the outline, the pins and their positions, the reserved M7
+  tracks, the M7 supply straps and feed points, the scan chains, the netlist, the
+  timing views and the stand-alone constraints. The abstract (``soldotna.lef``),
+  ``pin_order.csv``, ``feed_points.csv``, ``scan_chains.csv``, ``soldotna.v``, the
+  ``.lib`` views of SS, TT and FF and the constraints written by ``make views`` equal
+  those of release 1.4 byte for byte.
+- Changed: the GDS, and the SPEF of each corner in one net (an address bit of the
+  waiter store's memories, 0.2 aF less). The block's clock latency is unchanged.
+
 Release 1.4
 -----------
 

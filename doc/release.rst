@@ -1,6 +1,46 @@
 Soldotna-MIS releases
 =====================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends a fault in the layout of release 1.4: six V5 cuts of the supply
+grid broke the kit's rule V5.M5.EN.1, which asks M5 to enclose a V5 cut by 11 nm on two
+opposite sides. Sign-off's DRC passed release 1.4, because it runs the deck on a
+sample of the die's windows and the deck's rule misses some gaps at a cut's short
+edges. The RTL is that of commit ``a6bfbcf``, the flow that of commit ``379eaff``, and
+the layout is ``rtl14_ends`` (run record "Release 1.4.1").
+
+What changed, and why:
+
+- The grid generator trims each strap to its last via. Six M5 straps run in the halos
+  of the waiter store's two memories, beside them, with no rail or memory pin above
+  their last M6 strap, so each ended flush with that strap's V5 cut (at x = 26.652,
+  44.124, 44.796, 57.564, 75.036 and 75.708 um, y = 210.896 or 213.584 um). An M5
+  strap is as wide as its cut, so its short edges need the 11 nm. The grid stage now
+  draws such strap ends on along their own track until every cut is enclosed, and M6
+  straps likewise for V6.M6.EN.1, where none needs it ("Soldotna-MIS plan", section
+  "Power grid").
+- A new own check, ``make check-vias``, measures every cut of V1 to V6 against the
+  merged metal over the whole die, on all four sides, with the kit's minimum for each
+  rule of enclosure on two opposite sides. It found the six cuts on release 1.4 and
+  passes on 1.4.1. Its bad case is a CI step, and ``make signoff`` runs it after the
+  sign-off command.
+
+The final DEF differs from release 1.4's in those six wires alone. The final netlist,
+the abstract, ``pin_order.csv``, ``feed_points.csv``, ``scan_chains.csv``, the timing
+views and the stand-alone constraints equal those of release 1.4 byte for byte; the
+GDS and the SPEF changed, the SPEF in one net whose capacitance falls by 0.2 aF. Every
+sign-off figure equals release 1.4's, and ``runs/signoff.csv`` written by the release
+run is byte for byte the same.
+
+Runs: the release run ``release_1_4_1`` (``make signoff`` with ``--record`` on the
+release commit ``4ed21bd`` in a clean clone with an empty ``build`` link), and ``make
+ci`` from a clean clone with an empty home folder (12 of 12 steps).
+
+What is open: as for release 1.4, below, and sign-off's DRC judges every rule but via
+enclosure on a sample of the die's windows only (62 of 308).
+
 Release 1.4
 -----------
 

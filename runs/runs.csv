@@ -37,3 +37,4 @@ rtl13,final,0.077,0.000,0.013,0,0,14029,release 1.3: make signoff with --record 
 rtl14_first,final,0.056,0.000,0.013,0,0,n/a,release 1.4 trial: RTL of a6bfbcf (oldest-first hand-off) on the flow of 4a98e00; 65412 logic cells; a whole sign-off in the work tree passed all but the steady park goal and the record comparison; own mode change check failed (core reset register after a synchronizer source on chain 6) so the scan order changed
 rtl14,final,0.081,0.000,0.013,0,0,14304,release 1.4: RTL of a6bfbcf on the flow of 1ade560 (scan order at the tree); 65300 logic cells as placed; clk registers span 30.2 ps at SS; final netlist equal to the RTL
 rtl14,final,0.087,0.000,0.013,0,0,14304,release 1.4: make signoff with --record on 1ade560 from a clean clone rebuilt this layout exactly: SIGNOFF OPEN with every check passing and only the steady park goal open (0.502 against 1.0; pending); runs/signoff.csv rewritten (run release_1_4)
+rtl14_ends,final,0.087,0.000,0.013,0,0,14304,release 1.4.1: the flow of 379eaff draws six M5 strap ends beside the waiter store on by 11 nm (V5.M5.EN.1); make signoff with --record on 4ed21bd from a clean clone: SIGNOFF OPEN with every check passing and only the steady park goal open; runs/signoff.csv unchanged; make check-vias passes (six faults on rtl14) (run release_1_4_1)

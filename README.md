@@ -8,24 +8,33 @@ store, and issues them on four 112-bit links with three credited virtual channel
 each. It is one flat block on ASAP7 without M8 and M9, at 800 MHz, with ten SRAM
 macros.
 
-![Routed layout of run rtl14, release 1.4](runs/layout.png)
+![Routed layout rtl14_ends, release 1.4.1](runs/layout.png)
 
-**Status: release 1.4, not signed off: SIGNOFF OPEN, with every check passing and one
-goal open.** `make signoff` on the release commit `1ade560`, in a clean clone beside
+**Status: release 1.4.1, not signed off: SIGNOFF OPEN, with every check passing and one
+goal open.** `make signoff` on the release commit `4ed21bd`, in a clean clone beside
 the locked limits whose empty `build` link it filled from the committed files, with
 `--record` added so that it also wrote `runs/signoff.csv`, passed every check in both
 modes at SS, TT and FF, every corner extracted with the reduced stack's rules, and
-every own check (run `release_1_4`, [record](runs/release_1_4.rst)). The one open item
+every own check (run `release_1_4_1`, [record](runs/release_1_4_1.rst)). The one open item
 is the requirement's sustained intake of one request a cycle while both requests park:
 the waiter store's single-port memory pair gives 0.502, and the goal stands in
-`signoff/pending`, as in release 1.3. `make ci` passed 11 of 11 steps on the same
-commit from a clean clone with an empty home folder. The release note is
+`signoff/pending`, as in releases 1.3 and 1.4. `make ci` passed 12 of 12 steps on the
+same commit from a clean clone with an empty home folder. The release note is
 [doc/release.rst](doc/release.rst). Release 1.2 (commit `0d561f4`) was signed off with
 the steady park rate recorded rather than held to one a cycle.
 
-Release 1.4 mends one fault in function that a simulation of release 1.3 found: a
+Release 1.4.1 mends a fault in the layout of release 1.4 that sign-off's DRC did not
+show: six V5 cuts of the supply grid, at the ends of M5 straps beside the waiter
+store's memories, had no M5 past their north edge, where the kit's rule V5.M5.EN.1 asks
+for 11 nm on two opposite sides. The grid stage now draws such strap ends on by 11 nm,
+and a new own check, `make check-vias`, measures the enclosure of every via over the
+whole die; it found the six cuts on release 1.4 and passes on 1.4.1. Placement, signal
+routing, the netlist, the abstract and the timing views are those of release 1.4, and
+every sign-off figure is the same.
+
+Release 1.4 mended one fault in function that a simulation of release 1.3 found: a
 completed entry with waiters could wait without bound for its hand-off beside an entry
-whose waiter can get no slot (design review row X5). The hand-off now goes oldest
+whose waiter can get no slot (design review row X5). The hand-off goes oldest
 first, and the new test fails on release 1.3.
 
 | Release 1.4 | 1.3 | 1.4 | Test |
@@ -40,8 +49,8 @@ in it (design review rows X1 to X4); its tests are listed in its
 
 ## Targets and results
 
-Figures come from the release run `release_1_4` on commit `1ade560` (layout `rtl14`,
-built by the flow of commit `1ade560`, RTL of commit `a6bfbcf`), whose main figures are
+Figures come from the release run `release_1_4_1` on commit `4ed21bd` (layout
+`rtl14_ends`, built by the flow of commit `379eaff`, RTL of commit `a6bfbcf`), whose main figures are
 kept in `runs/signoff.csv` (written by the sign-off command's `--record`), unless the
 source says otherwise. Sign-off extracts every corner with the reduced stack's rules,
 and the hand-off SPEF is that same extraction. Figures that rest on the memories'
@@ -60,6 +69,7 @@ typical-only views (timing through them, power and IR drop) are estimates.
 | Clock skew, port register skew | port skew <= 62.5 ps | 27.4 ps, 9.7 ps | sign-off clocks |
 | Scan | 16 chains, clock gating, synchronous reset | 16 chains of 789 flops, 1,303 clock gates | `make check-floorplan`, synthesis |
 | GDS layers | nothing on M8, M9 or a reserved M7 track | none | `make check-gds` |
+| Via enclosure, whole die | the kit's rules, two opposite sides | no cut short of its minimum, V1 to V6 | `make check-vias` |
 | Cells | about 47,000 | 55,986 at synthesis; 65,300 logic cells as placed (63,722 in 1.3) | sign-off size, `make cell-account` on `rtl14`, see `doc/plan.rst` |
 | Intake, links in turn | 2.0 a cycle | 2.000 | bench `workload` |
 | Intake, links at random | recorded | 1.990 | bench `workload` |
@@ -70,15 +80,22 @@ typical-only views (timing through them, power and IR drop) are estimates.
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% | sign-off mutants |
 
-Own checks on the release layout, run `release_1_4`: the extraction rules check, SLVT
+Own checks on the release layout, run `release_1_4_1`: the extraction rules check, SLVT
 share 0% (RVT 46,535 and LVT 18,765 of 65,300 cells), clock skew of the `clk`
 registers 30.2 ps at SS and 21.5 ps at FF from the hand-off SPEF, and the floorplan,
-abstract, scan shift through 16 chains, mode change, four-state reset run, GDS layers
-and pin order table all passing. `make final-equivalence`, which is not part of `make
-signoff`, proves the same final netlist equal to the RTL with `scan_en` held at 0
-(EQUIVALENT, run on the release run's build after it).
+abstract, scan shift through 16 chains, mode change, four-state reset run, GDS layers,
+via enclosure over the whole die and pin order table all passing. `make
+final-equivalence`, which is not part of `make signoff`, proves the same final netlist
+equal to the RTL with `scan_en` held at 0 (EQUIVALENT, run on the release run's build
+after it).
 
 ## What is open
+
+- Sign-off's DRC runs the kit's deck on a sample of the die's 10 um windows (62 of 308
+  in run `release_1_4_1`; `--seed` draws others), and the deck's enclosure rules miss
+  some gaps at a cut's short edges. The own check `make check-vias` measures the
+  enclosure of every via over the whole die; every other rule of the deck is judged on
+  the sampled windows only.
 
 - The requirement's sustained intake of one request a cycle while both requests park
   is missed: 0.502 parks a cycle over a window of 1,024 parked requests (workload
@@ -113,7 +130,8 @@ signoff`, proves the same final netlist equal to the RTL with `scan_en` held at 
   against a bound of 1.0 ps); the views equal the source constraints and sign-off
   ([record](runs/view_constraints.rst), section "Release 1.4"). At SS the flow's timer
   finds an event counter path 9.5 ps worse than sign-off does; the difference lies
-  between the two timers and was not traced.
+  between the two timers and was not traced. It was not run on release 1.4.1, whose
+  netlist and views equal 1.4's and whose SPEF differs in one net by 0.2 aF.
 - The bench's register port monitor fails an acknowledge that rises four `cfg_clk`
   edges into a core reset, about one cycle stricter than the interface note allows; in
   RTL a reset 4 to 6 `clk` edges after an access trips it, and no run places one there.
@@ -148,7 +166,7 @@ in `signoff/`. `build/` may be a link to a scratch disk.
 |---|---|
 | `make` | reduced stack, synthesis, the layout to GDS, and the hand-off views in `build/views` |
 | `make ci` | the test command: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (11 minutes to build from a clean clone, 40 to sign off on four cores and 6 for the own checks in run `release_1_4`) |
+| `make signoff` | the layout to GDS and views, the whole sign-off, then the project's own checks (11 minutes to build from a clean clone, 32 to sign off on four cores and 8 for the own checks in run `release_1_4_1`) |
 | `make views` | the hand-off views in `build/views`, see `doc/integration.rst` |
 | `make cell-account`, `make final-paths` | the placed cells by class and stage, and the worst paths of the final layout |
 | `make clock-skew`, `make clock-gates` | clock arrival by group at SS and FF (`SKEW_STAGE`), and every clock gate's enable slack and depth with its clock arrivals (`GATES_STAGE`, `GATES_CLOCKS`) |
@@ -162,7 +180,8 @@ The project's own checks, each seen to fail on a bad input in `tests/cases/` or 
 broken copy: `check-stack-rules` (the derived extraction rules against the reduced
 LEF and the kit's tables), `check-floorplan` (utilization, outline, pin sides and order, macros,
 keep-outs, reserved M7 tracks, the grid's track shares, chains, layers), `check-gds`
-(no shape on M8, M9 or a reserved M7 track), `check-abstract` (the LEF's size, pins,
+(no shape on M8, M9 or a reserved M7 track), `check-vias` (every via's enclosure on
+two opposite sides over the whole die, against the kit's rules), `check-abstract` (the LEF's size, pins,
 pin order, reserved tracks, layers and supply straps), `check-pin-order-table` (the
 generated pin order table is current), `check-vt` (SLVT share), `scan-shift` (a shift
 through all 16 chains of the routed netlist), `mode-change` (the return from shift
@@ -188,5 +207,5 @@ review or failing test that asks for them.
 - `doc/units.rst`: units, instance names and the signals between them
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for chip integration, with the pin order table
-- `doc/release.rst`: releases 1.0 to 1.4
+- `doc/release.rst`: releases 1.0 to 1.4.1
 - `runs/`: the run table `runs.csv` and a record of each run that decided something
